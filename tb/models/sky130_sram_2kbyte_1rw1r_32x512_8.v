@@ -1,0 +1,104 @@
+// ============================================================================
+// sky130_sram_2kbyte_1rw1r_32x512_8.v
+// Quiet behavioural model of the 512 x 32 SRAM
+// ============================================================================
+
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+`ifdef USE_POWER_PINS
+    vccd1,
+    vssd1,
+`endif
+    clk0,
+    csb0,
+    web0,
+    wmask0,
+    addr0,
+    din0,
+    dout0,
+    clk1,
+    csb1,
+    addr1,
+    dout1
+);
+
+    // Read data follow the falling edge by READ_DELAY and turn unknown
+    // HOLD_DELAY after the next rising edge, as the macro's own model does.
+    parameter READ_DELAY = 3;
+    parameter HOLD_DELAY = 1;
+
+`ifdef USE_POWER_PINS
+    inout         vccd1;
+    inout         vssd1;
+`endif
+    input         clk0;
+    input         csb0;
+    input         web0;
+    input  [3:0]  wmask0;
+    input  [8:0]  addr0;
+    input  [31:0] din0;
+    output [31:0] dout0;
+    input         clk1;
+    input         csb1;
+    input  [8:0]  addr1;
+    output [31:0] dout1;
+
+    reg [31:0] memory [0:511];
+
+    reg        select0_n;
+    reg        write0_n;
+    reg [3:0]  mask0;
+    reg [8:0]  address0;
+    reg [31:0] data0;
+    reg [31:0] dout0;
+
+    reg        select1_n;
+    reg [8:0]  address1;
+    reg [31:0] dout1;
+
+    // ------------------------------------------------------------------------
+    // Port 0
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk0) begin
+        select0_n <= csb0;
+        write0_n <= web0;
+        mask0 <= wmask0;
+        address0 <= addr0;
+        data0 <= din0;
+        dout0 <= #(HOLD_DELAY) 32'bx;
+    end
+
+    always @(negedge clk0) begin
+        if (!select0_n && !write0_n) begin
+            if (mask0[0])
+                memory[address0][7:0] <= data0[7:0];
+            if (mask0[1])
+                memory[address0][15:8] <= data0[15:8];
+            if (mask0[2])
+                memory[address0][23:16] <= data0[23:16];
+            if (mask0[3])
+                memory[address0][31:24] <= data0[31:24];
+        end
+    end
+
+    always @(negedge clk0) begin
+        if (!select0_n && write0_n)
+            dout0 <= #(READ_DELAY) memory[address0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Port 1
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk1) begin
+        select1_n <= csb1;
+        address1 <= addr1;
+        dout1 <= #(HOLD_DELAY) 32'bx;
+    end
+
+    always @(negedge clk1) begin
+        if (!select1_n)
+            dout1 <= #(READ_DELAY) memory[address1];
+    end
+
+endmodule
