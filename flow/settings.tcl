@@ -1,0 +1,193 @@
+# =============================================================================
+#  settings.tcl : layout settings by flow stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+#  Paths and run
+# -----------------------------------------------------------------------------
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set flow_dir       [file normalize [file dirname [info script]]]
+set project_dir    [file normalize [file join $flow_dir ..]]
+
+set netlist_file   [setting_from_env LAYOUT_NETLIST [file join $project_dir build synth fsync.v]]
+set sdc_file       [setting_from_env LAYOUT_SDC     [file join $project_dir constraints fsync_func.sdc]]
+set results_dir    [setting_from_env LAYOUT_DIR     [file join $project_dir build phys]]
+set views_dir      [setting_from_env LAYOUT_VIEWS   [file join $results_dir views]]
+set pin_order_file [file join $flow_dir pin_order.cfg]
+set top_module     fsync
+
+# Pinned so that runs repeat exactly
+set thread_count   8
+
+# -----------------------------------------------------------------------------
+#  Kit views
+# -----------------------------------------------------------------------------
+
+set platform_dir   [file join $::env(FLOW_HOME) platforms sky130hd]
+set cell_lib_dir   [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib]
+set sram_master    sky130_sram_2kbyte_1rw1r_32x512_8
+
+set tech_lef       [file join $platform_dir lef sky130_fd_sc_hd.tlef]
+set cell_lef       [file join $platform_dir lef sky130_fd_sc_hd_merged.lef]
+set sram_lef       [file join $views_dir $sram_master.lef]
+
+# Slow corner for timing, typical for power; the SRAM has a typical view only
+set sram_lib       [file join $views_dir ${sram_master}_TT_1p8V_25C.lib]
+set slow_libs      [list [file join $cell_lib_dir sky130_fd_sc_hd__ss_100C_1v60.lib] $sram_lib]
+set typical_libs   [list [file join $cell_lib_dir sky130_fd_sc_hd__tt_025C_1v80.lib] $sram_lib]
+
+# Cells barred from synthesis and layout alike (the Makefile exports the list)
+set dont_use_cells [setting_from_env DONT_USE_CELLS {
+  sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinvlp_2 sky130_fd_sc_hd__a2bb2o*
+  sky130_fd_sc_hd__o2bb2a* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*}]
+
+set site_name      unithd
+set tap_master     sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master     sky130_fd_sc_hd__conb_1
+
+# -----------------------------------------------------------------------------
+#  Floorplan
+# -----------------------------------------------------------------------------
+
+# Die to core margins in microns (66 sites, 4 rows). Macros sit flush with the
+# core's west and east edges, so that no short row forms beside them; the
+# margin outside carries the wires of their side pins.
+set core_margin_x  30.36
+set core_margin_y  10.88
+
+# Macro columns, west to east. The pitch is a whole number of met4 pitches
+# (808 x 0.92 um), so every column sees the same track offsets.
+set column_count   4
+set column_pitch   743.36
+
+# Channels south to north, macro edge to macro edge (core edge at the ends).
+# Each height is rounded up so that the macro row above lands on the grid below.
+set channel_names   {south central north score top}
+set channel_heights {40.0  440.0   40.0  90.0  20.0}
+
+# Macro rows south to north: orientation, then one instance a column
+# ("-" is a free slot). The free slot takes column 2 and M2 column 3: with the
+# slot at the east end, the buses between window and confirmation ran the
+# length of the central channel, and the trial route overflowed by 91k tracks
+# against 32k at the same size.
+set macro_rows {
+  D MX {u_window/u_bank2/u_macro u_window/u_bank3/u_macro - u_confirm/u_bank2/u_macro}
+  C R0 {u_window/u_bank0/u_macro u_window/u_bank1/u_macro u_confirm/u_bank0/u_macro u_confirm/u_bank1/u_macro}
+  B MX {u_score/u_bank4/u_macro u_score/u_bank5/u_macro u_score/u_bank6/u_macro u_score/u_bank7/u_macro}
+  A R0 {u_score/u_bank0/u_macro u_score/u_bank1/u_macro u_score/u_bank2/u_macro u_score/u_bank3/u_macro}
+}
+
+# Each macro's top edge sits 0.8 um above a multiple of 6.9 um, the global
+# route's cell size (15 met2 tracks), so that the cells along the pin edge
+# lose little capacity to the macro.
+set macro_grid_pitch   6.9
+set macro_grid_offset  0.8
+
+# Target of the specification: cells and taps over the core outside the
+# macros and their halos
+set utilization_target     0.56
+set utilization_tolerance  0.02
+
+# Keep-out around every macro, x then y. Half the column gap in x makes each
+# gap a keep-out for wires only, outside the utilization's area and every
+# channel, and leaves no short row beside a macro.
+set macro_halo     {30.13 10.0}
+
+# Least row piece that gets a tap
+set row_min_width  14.0
+
+# Signal pins: layer by edge
+set pin_layers     {south met2 north met2 west met3 east met3}
+
+# -----------------------------------------------------------------------------
+#  Power grid
+# -----------------------------------------------------------------------------
+
+set power_net      VPWR
+set ground_net     VGND
+set rail_width     0.48
+
+# met4 straps in the channels and column gaps, met5 straps across the die and
+# the macros. The gaps' met4 straps join the grids above and below a macro
+# row by wire, not through the macros' rings.
+set strap_macro_halo 2.0
+set strap4_width   1.6
+set strap4_pitch   27.14
+set strap4_offset  13.57
+set strap5_width   3.2
+set strap5_pitch   27.2
+set strap5_offset  13.6
+
+# Block pins at the strap ends on the die edges
+set supply_pin_layers {met4 met5}
+set supply_pin_length 3.2
+
+# Static drop estimate: typical corner, the specification's power per macro
+set supply_volts    1.8
+set macro_power_mw  6.0
+set grid_activity   0.1
+set grid_feed_layer met5
+
+# -----------------------------------------------------------------------------
+#  Taps
+# -----------------------------------------------------------------------------
+
+# Checkerboard step; every cell then lies within tap_reach of a tap on both
+# of its wells
+set tap_distance   14.0
+set tap_reach      15.0
+
+# -----------------------------------------------------------------------------
+#  Scan
+# -----------------------------------------------------------------------------
+
+set scan_enable_port  scan_en
+set scan_mode_port    scan_mode
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+
+# Chains by clock port, scan pins in this order
+set scan_chains {
+  clk  {0 1 2 3 4 5 6}
+  hclk {7}
+}
+
+# Synchronizer first stages by name, besides those found by their data
+set sync_first_stage_names {*first_stage*}
+
+set scan_output_gate    sky130_fd_sc_hd__and2_2
+set scan_leaf_buffer    sky130_fd_sc_hd__buf_4
+set scan_trunk_buffer   sky130_fd_sc_hd__buf_8
+set scan_enable_fanout  24
+
+# -----------------------------------------------------------------------------
+#  Placement
+# -----------------------------------------------------------------------------
+
+set signal_layers     met1-met4
+set clock_layers      met3-met4
+
+# Capacity derating of the trial global route
+set route_layer_adjustment 0.2
+
+# Bin density of the first global placement, and the most that any channel
+# may hold after it
+set place_density          0.60
+set channel_density_limit  0.60
+
+# Draw of the placer. Over five draws on one netlist, trial routes overflowed
+# by 13k to 35k tracks and the slot reached 59 to 61%; this draw kept every
+# channel under the limit with the least overflow and the best slack.
+set place_seed             2
+
+# conb_1 beside some cells breaks npc.2: one free site each side
+set tie_padding_sites 1
