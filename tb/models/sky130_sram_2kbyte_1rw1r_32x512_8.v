@@ -21,10 +21,9 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     dout1
 );
 
-    // Read data follow the falling edge by READ_DELAY and turn unknown
-    // HOLD_DELAY after the next rising edge, as the macro's own model does.
-    parameter READ_DELAY = 3;
-    parameter HOLD_DELAY = 1;
+    // Read data change at the falling edge and turn unknown at the next
+    // rising edge. No timed events, so simulation stays fast; the design
+    // registers read data at that rising edge, which still sees the old value.
 
 `ifdef USE_POWER_PINS
     inout         vccd1;
@@ -65,7 +64,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         mask0 <= wmask0;
         address0 <= addr0;
         data0 <= din0;
-        dout0 <= #(HOLD_DELAY) 32'bx;
+        dout0 <= 32'bx;
     end
 
     always @(negedge clk0) begin
@@ -83,7 +82,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
     always @(negedge clk0) begin
         if (!select0_n && write0_n)
-            dout0 <= #(READ_DELAY) memory[address0];
+            dout0 <= memory[address0];
     end
 
     // ------------------------------------------------------------------------
@@ -93,12 +92,12 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     always @(posedge clk1) begin
         select1_n <= csb1;
         address1 <= addr1;
-        dout1 <= #(HOLD_DELAY) 32'bx;
+        dout1 <= 32'bx;
     end
 
     always @(negedge clk1) begin
         if (!select1_n)
-            dout1 <= #(READ_DELAY) memory[address1];
+            dout1 <= memory[address1];
     end
 
 endmodule
