@@ -31,3 +31,6 @@ report_checks -path_delay min -sort_by_slack -group_path_count 10 -format end >>
 report_design_area >> $report
 
 save_stage 7_detail_place
+
+# Netlist for the scan shift simulation
+write_verilog [file join $results_dir 7_detail_place.v]

@@ -1,0 +1,260 @@
+# =============================================================================
+# Makefile
+# Build, layout and checks of the fsync level
+# =============================================================================
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+TOP          := fsync
+DESIGN_JSON  := design.json
+SIGNOFF_TOML := signoff/fsync.toml
+
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
+RTL_FILES := $(call design_list,["files"])
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# -----------------------------------------------------------------------------
+# Cells barred from synthesis and layout
+# -----------------------------------------------------------------------------
+
+# The kit update bans the delay gates, the x1 clock buffers and clock
+# inverters, and a2bb2o and o2bb2a at every drive. clkinvlp_2 counts as x1:
+# its output resistance (5.4 kohm rise, 7.2 fall) and maximum load (0.15 pF)
+# are weaker than those of clkinv_1 (3.8, 5.8 and 0.19). The patterns also
+# bar the inverting a2bb2oi and o2bb2ai, which costs nothing and keeps the
+# netlist clean under either reading of the ban.
+BANNED_CELLS := \
+  sky130_fd_sc_hd__dlygate* \
+  sky130_fd_sc_hd__dlymetal* \
+  sky130_fd_sc_hd__clkbuf_1 \
+  sky130_fd_sc_hd__clkinv_1 \
+  sky130_fd_sc_hd__clkinvlp_2 \
+  sky130_fd_sc_hd__a2bb2o* \
+  sky130_fd_sc_hd__o2bb2a*
+
+# Probe cells carry metal on every layer; lpflow cells serve power domains
+KIT_EXCLUDED_CELLS := \
+  sky130_fd_sc_hd__probe_p_* \
+  sky130_fd_sc_hd__probec_p_* \
+  sky130_fd_sc_hd__lpflow_*
+
+export DONT_USE_CELLS := $(BANNED_CELLS) $(KIT_EXCLUDED_CELLS)
+
+# -----------------------------------------------------------------------------
+# Folders
+# -----------------------------------------------------------------------------
+
+SYNTH_DIR    := build/synth
+PHYSICAL_DIR := build/phys
+VIEWS_DIR    := $(PHYSICAL_DIR)/views
+CI_DIR       := build/ci
+
+SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBERTY := $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF     := $(VIEWS_DIR)/$(SRAM).lef
+NETLIST      := $(SYNTH_DIR)/$(TOP).v
+
+export LAYOUT_NETLIST := $(abspath $(NETLIST))
+export LAYOUT_DIR     := $(abspath $(PHYSICAL_DIR))
+export LAYOUT_VIEWS   := $(abspath $(VIEWS_DIR))
+export LAYOUT_SDC     := $(abspath constraints/fsync_func.sdc)
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: help views synth floorplan place picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim ci clean
+
+help:
+	@echo "make views            run-time SRAM Liberty and LEF in $(VIEWS_DIR)"
+	@echo "make synth            synthesis of $(TOP) into $(NETLIST)"
+	@echo "make floorplan        floorplan, power grid, taps and scan flops"
+	@echo "make place            global placement, scan chains, detailed placement"
+	@echo "make picture          PNG of the placed design"
+	@echo "make early            sign-off constraint check on the placed DEF"
+	@echo "make layout-check     sign-off macro and supply checks on the placed DEF"
+	@echo "make check-floorplan  floorplan and scan targets on the placed design"
+	@echo "make bench            every bench run in the simulator"
+	@echo "make xcheck           four-state reset check of the RTL outputs"
+	@echo "make scan-sim         scan shift simulation of the placed netlist"
+	@echo "make signoff-quick    sign-off lock, design and bench (MUTANTS=1 adds mutants)"
+	@echo "make ci               the CI sequence, timed step by step"
+
+# -----------------------------------------------------------------------------
+# SRAM views
+# -----------------------------------------------------------------------------
+
+views: $(SRAM_LIBERTY) $(SRAM_LEF)
+
+$(SRAM_LIBERTY) $(SRAM_LEF) &: scripts/sram_views.py
+	python3 scripts/sram_views.py --out $(VIEWS_DIR)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBERTY) $(SRAM_LEF) $(DESIGN_JSON)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(SRAM_LIBERTY) $(SRAM_LEF) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042' $(SYNTH_DIR)/synth.log || true
+	@echo "Cells by instance, from $(NETLIST):"
+	@awk '/^  sky130_/ { name = $$2; sub(/^\\/, "", name); split(name, part, "."); \
+	  unit = (name ~ /\./) ? part[1] : "(top)"; count[unit]++; total++ } \
+	  END { for (unit in count) printf "  %-24s %7d\n", unit, count[unit]; printf "  %-24s %7d\n", "total", total }' $@ | sort
+
+# -----------------------------------------------------------------------------
+# Layout stages (flow/), each in its own session
+# -----------------------------------------------------------------------------
+
+FLOORPLAN_STAGES := 1_floorplan 2_pdn 3_taps 4_scan_swap
+PLACE_STAGES     := 5_global_place 6_scan_stitch 7_detail_place
+STAGES           := $(FLOORPLAN_STAGES) $(PLACE_STAGES)
+FLOW_COMMON      := flow/common.tcl flow/settings.tcl flow/pin_order.cfg $(LAYOUT_SDC)
+
+# The stage before $(1) in the list $(2)
+previous = $(if $(filter $(1),$(word 2,$(2))),$(firstword $(2)),$(call previous,$(1),$(wordlist 2,999,$(2))))
+
+define stage_rule
+$(PHYSICAL_DIR)/$(1).odb $(PHYSICAL_DIR)/$(1).def &: flow/$(1).tcl $(2) $(FLOW_COMMON)
+	mkdir -p $(PHYSICAL_DIR)
+	$$(LAYOUT_RUN) -log $(PHYSICAL_DIR)/$(1).log flow/$(1).tcl > /dev/null \
+	  || { tail -30 $(PHYSICAL_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage_rule,$(firstword $(STAGES)),$(NETLIST) $(SRAM_LIBERTY) $(SRAM_LEF)))
+$(foreach stage,$(wordlist 2,999,$(STAGES)), \
+  $(eval $(call stage_rule,$(stage),$(PHYSICAL_DIR)/$(call previous,$(stage),$(STAGES)).odb)))
+
+floorplan: $(PHYSICAL_DIR)/$(lastword $(FLOORPLAN_STAGES)).odb
+
+place: $(PHYSICAL_DIR)/$(lastword $(PLACE_STAGES)).odb
+
+PLACED_DEF := $(PHYSICAL_DIR)/$(lastword $(PLACE_STAGES)).def
+
+# OpenROAD draws the picture, with no display
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PLACED_DEF)) openroad -no_init -exit flow/picture.tcl
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_TOML) --early $(PLACED_DEF)
+
+# Macros inside the die and on the grid, and every supply pin on a connected net
+layout-check: $(PLACED_DEF)
+	signoff run $(SIGNOFF_TOML) --only macros,grid -D layout=$(basename $(PLACED_DEF))
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py
+
+CHECKS_DIR := build/checks
+
+xcheck:
+	tools/xcheck.sh $(CHECKS_DIR)/xcheck $(RTL_FILES)
+
+scan-sim: $(PLACED_DEF)
+	tools/scan_sim.sh $(CHECKS_DIR)/scan $(PHYSICAL_DIR)/7_detail_place.v $(PHYSICAL_DIR)/scan_chains.txt
+
+MUTANTS ?= 1
+comma := ,
+SIGNOFF_QUICK := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+signoff-quick:
+	signoff run $(SIGNOFF_TOML) --only $(SIGNOFF_QUICK)
+
+# -----------------------------------------------------------------------------
+# Bench
+# -----------------------------------------------------------------------------
+
+BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES := $(call design_list,["bench"]["files"])
+SRAM_MODEL  := tb/models/$(SRAM).v
+PERIOD_NS   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+BENCH_DIR   := build/bench
+
+# Runs go side by side, BENCH_JOBS at a time. Each passes when it exits 0 and
+# its last line is BENCH PASS.
+BENCH_JOBS ?= 4
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; [print(run) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' \
+	  > $(BENCH_DIR)/runs.txt
+	@count=0; \
+	while read -r words; do \
+	  count=$$((count + 1)); \
+	  while [ $$(jobs -r | wc -l) -ge $(BENCH_JOBS) ]; do sleep 0.2; done; \
+	  { $(SIMULATE) $(SRAM_MODEL) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$words +period_ns=$(PERIOD_NS) \
+	      > $(BENCH_DIR)/run$$count.log 2> $(BENCH_DIR)/run$$count.err; \
+	    echo $$? > $(BENCH_DIR)/run$$count.status; } & \
+	done < $(BENCH_DIR)/runs.txt; \
+	wait; \
+	failed=0; count=0; \
+	while read -r words; do \
+	  count=$$((count + 1)); log=$(BENCH_DIR)/run$$count.log; status=$$(cat $(BENCH_DIR)/run$$count.status); \
+	  if [ "$$status" = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass  $$words"; \
+	  else \
+	    echo "FAIL  $$words  (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench: $$count runs, $$failed failed"; [ $$count -gt 0 ] && [ $$failed -eq 0 ]
+
+# -----------------------------------------------------------------------------
+# CI
+# -----------------------------------------------------------------------------
+
+# Each step runs to its end. A step whose prerequisite step failed is counted
+# as failed without being run, so that a broken netlist costs no layout time.
+# A failed step that signoff/pending lists under its own name (a key without
+# a colon) is open: it is shown, and it does not fail CI.
+CI_STEPS := signoff-quick bench xcheck synth floorplan place early layout-check check-floorplan scan-sim
+CI_NEEDS := floorplan:synth place:floorplan early:place layout-check:place check-floorplan:place scan-sim:place
+PENDING  := signoff/pending
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) signoff; do \
+	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
+	done
+	@passed=0; failed=0; open=0; broken=" "; summary=""; \
+	for step in $(CI_STEPS); do \
+	  need=""; \
+	  for pair in $(CI_NEEDS); do [ "$${pair%%:*}" = "$$step" ] && need="$${pair#*:}"; done; \
+	  start=$$SECONDS; \
+	  if [ -n "$$need" ] && [[ "$$broken" == *" $$need "* ]]; then \
+	    status="FAIL (not run: $$need failed)"; \
+	  elif $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    status="pass"; \
+	  else \
+	    status="FAIL"; tail -n 25 $(CI_DIR)/$$step.log; \
+	  fi; \
+	  seconds=$$((SECONDS - start)); \
+	  reason=$$(awk -v key="$$step" '$$1 == key { $$1 = ""; sub(/^ +/, ""); print; exit }' $(PENDING) 2> /dev/null); \
+	  if [ "$$status" = "pass" ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    broken="$$broken$$step "; \
+	    if [ -n "$$reason" ]; then open=$$((open + 1)); status="open: $$reason"; else failed=$$((failed + 1)); fi; \
+	  fi; \
+	  line=$$(printf '%-16s %6d s  %s' $$step $$seconds "$$status"); \
+	  echo "ci: $$line"; summary="$$summary$$line\n"; \
+	done; \
+	echo; echo "Steps and times (logs in $(CI_DIR)):"; printf '%b' "$$summary"; \
+	[ $$open -eq 0 ] || echo "$$open open, as listed in $(PENDING)"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PHYSICAL_DIR) $(CI_DIR) $(BENCH_DIR)
