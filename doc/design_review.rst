@@ -1,0 +1,171 @@
+===============================
+Trondheim-FSYNC design review
+===============================
+
+1 Findings
+==========
+
+The plan was reviewed before any design work by reviewers who had only the
+statement of work and the plan, and each finding below was shown with a
+failing case. A second reading of the plan found the cases DR-13 to DR-17.
+Every finding led to the fix given, which the Trondheim-FSYNC specification
+includes, and the table names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A clean full-scale stream over five snapshots clips the scores of the
+       true offset t and of t - 1 at 32,767, and the tie goes to t - 1. At
+       eight snapshots confirmation can never clear.
+     - High
+     - SNAPSHOTS limited to 1 to 4, so a score never clips. Saturation
+       stays as a guard.
+     - Bench run full_scale (best offset t, score 28,616). The model
+       asserts that no score clips.
+   * - DR-2
+     - At K = 24 a pass straddles two score words, and at K = 23 three. One
+       read-modify-write per pass loses sums and overwrites those of the
+       previous pass.
+     - High
+     - A pass reads and writes every score word that its offsets touch,
+       writing only its own slots by the byte mask.
+     - Bench run scores (passes 0 to 3, two snapshots, every score probed
+       against the model) at the chosen K.
+   * - DR-3
+     - When K does not divide 8,176, the last pass scores offsets of 8,176
+       and above. Such an offset can win, is never reached by the position
+       counter, and acquisition hangs in LOAD.
+     - High
+     - Offsets of 8,176 and above are neither written nor compared. The pass
+       range accepts only passes below ceil(8,176 / K).
+     - Bench run last_pass (best offset below 8,176).
+   * - DR-4
+     - The message banks are never cleared. From an all-ones power-up state
+       every bit is pushed one way and the syndrome clears at any offset. A
+       retry is biased by the previous codeword's messages.
+     - High
+     - The stored message is taken as zero in the first iteration of every
+       try.
+     - Bench run retry, whose second try starts with the first try's
+       messages in the banks.
+   * - DR-5
+     - The syndrome is formed as an iteration starts, so a codeword that
+       clears in the last iteration is judged a failure, and with one
+       iteration the raw channel decisions are judged.
+     - Medium
+     - A read-only pass after the last iteration forms the final syndrome.
+     - Bench run iterations (cases iter8 and iter1).
+   * - DR-6
+     - Locked at t mod 4 = 1, a delay line of fixed cycles fills lane 3 with
+       the data of an invalid cycle at every gap in dmd_valid.
+     - Medium
+     - Latency counted in beats. The realignment register loads only on
+       dmd_valid.
+     - Bench run gaps (random gaps at alignments 1, 2 and 3, decoder stream
+       compared with the model).
+   * - DR-7
+     - After an odd number of events, a reset of one domain alone resets one
+       end of a toggle crossing, and the other end sees a phantom event.
+       With rst_n alone held while locked, STATUS and sts_lock keep reading
+       locked.
+     - High
+     - Events and commands cross as four-phase level handshakes. Each
+       domain's crossing logic takes a synchronized copy of the other
+       domain's reset. A main reset makes STATUS and sts_lock read idle
+       within 3 hclk cycles.
+     - Bench run resets (each reset alone and both together, at the minimum
+       length), and the four-state reset check from an unknown start.
+   * - DR-8
+     - The central channel held 84% of the cells, 83% local density at
+       K = 16 and 106% at K = 24, while other channels stood nearly empty.
+     - High
+     - Confirmation moved to the free slot of row D. Each channel is sized
+       for at most 60% local density at the first global placement, which
+       widened the central channel to 446 um.
+     - Floorplan check of cell density per channel after global placement,
+       and global-route overflow.
+   * - DR-9
+     - The decoder output budget used typical delays, and the flop drove the
+       pin directly. At ss the insertion at the east flops may be 2.0 ns,
+       but a balanced tree from the planned clock pin gives 2.8 ns or more.
+     - High
+     - An output buffer at each dec_* pin. A short early clock branch to the
+       east flops, under 2.0 ns at ss. The clock pin moved to about 1.4 mm
+       from them.
+     - Sign-off slack of dec_* in func at ss, the electrical check, and the
+       insertion report before the clock tree.
+   * - DR-10
+     - Sixteen parallel pass sums need about 240 tracks through the gap west
+       of S5, which offers about 120 usable ones.
+     - High
+     - The sums cross one 16-bit sum a cycle, with an index and a valid,
+       into a 256-bit register beside the score banks.
+     - Global-route overflow at that gap.
+   * - DR-11
+     - A macro output may drive 27.6 fF, but the wire from W2's port 1 to
+       its read registers loads it with 94 to 177 fF.
+     - Medium
+     - One buffer beside each used macro output, within the half-cycle read
+       budget.
+     - Electrical check (maximum capacitance) on the routed design.
+   * - DR-12
+     - Above K = 18 some runs use all eight word reads of a cycle, so head
+       fills have fewer free reads and can be late.
+     - Medium
+     - The model checks for late fills at the chosen K over every pass of a
+       full sweep. A late fill stalls the array for one cycle and shows in
+       pass_cycles.
+     - Model head-fill check at every K from 4 to 24, and the figure
+       pass_cycles of the workload run against 1,024.
+   * - DR-13
+     - Confirmation accepts an offset one LLR away from the true one. The
+       stream read one LLR off is a codeword with up to 16 extra errors,
+       which min-sum corrects, so the block locks one LLR early or late and
+       the decoder never fails.
+     - High
+     - Edge check. The received signs of the first and last bit of every
+       block column are kept at the load and compared with the decoded
+       signs after success. Four of 16 differing at one end corrects the
+       offset by one, and confirmation runs again.
+     - Bench run edge (cases edge_early and edge_late, lock at t, EDGE 1).
+   * - DR-14
+     - An AHB write in the first hclk cycle after hresetn rises is lost,
+       because the reset synchronizer still holds the slave.
+     - Medium
+     - The address-phase capture and ready logic are reset by hresetn
+       itself. A captured transfer is held in wait states until the
+       synchronized reset releases.
+     - Bench run resets (address phase in the first cycle after hresetn).
+   * - DR-15
+     - A fabric reset during the configuration transfer can leave the engine
+       on a mixed configuration.
+     - High
+     - Staging registers on the clk side, acted on only if the synchronized
+       hresetn copy is still inactive 4 clk cycles later. The status
+       transfer is protected the same way against a main reset.
+     - Bench run resets (each reset in each cycle of a START and of a
+       PROBE handshake).
+   * - DR-16
+     - A START written during or just after a main reset is acknowledged and
+       then dropped.
+     - Medium
+     - A CTRL write gets an ERROR response while the hclk copy of the main
+       reset is active.
+     - Bench run resets (CTRL writes from the fall of rst_n until
+       STATUS.VALID).
+   * - DR-17
+     - Nothing limits the cells that the kit-update ECO must replace. Hold
+       repair on thousands of scan paths adds delay gates, and the clock
+       tree and synthesis use x1 clock cells and a2bb2o and o2bb2a gates.
+     - High
+     - The cells that the kit update bans are excluded from the first
+       synthesis and from every repair step onward.
+     - Count of banned cells in the synthesis and placement reports of
+       every run record (must be 0).

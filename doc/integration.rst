@@ -1,0 +1,120 @@
+===========================
+Trondheim-FSYNC integration
+===========================
+
+1 Block
+=======
+
+Trondheim-FSYNC is delivered as one hard block, fsync, on sky130hd, with an
+outline of 2,973.90 x 2,336.48 um. It stands between the demodulator, which
+drives its west edge, and the decoder, which takes its east edge across the
+die. The fabric bus, the status pins, the clocks, the resets and the scan
+ports are on the south edge. Signals inside the block use met1 to met4, and
+its power grid uses met4 and met5.
+
+The ports, their functions and their timing budgets are given in the
+Trondheim-FSYNC interface, section 1. The block's algorithm, clocking and
+floorplan are given in the Trondheim-FSYNC specification.
+
+2 Pins
+======
+
+Every signal pin stands on the edge of the unit that drives or takes it, in
+the order listed below. Pins on the south edge are on met2, and pins on the
+west and east edges on met3, each on a routing track.
+
+============================================ ====== ======================= ========
+Pins, in order                               Edge   Centred on              Pitch
+============================================ ====== ======================= ========
+dmd_valid, dmd_llr[0] to dmd_llr[23],        West   Central channel         2.72 um
+south to north
+dec_fail, dec_valid, dec_start, dec_llr[0]   East   Central channel         2.72 um
+to dec_llr[23], south to north
+scan_in, scan_en, scan_mode, ahb_hsel,       South  Macro columns 0 and 1   9.2 um
+ahb_htrans, ahb_hwrite, ahb_hsize,
+ahb_hready, ahb_haddr, hresetn, hclk,
+ahb_hwdata, ahb_hrdata, ahb_hreadyout,
+ahb_hresp, sts_lock, sts_irq, scan_out,
+west to east, buses from bit 0
+rst_n, clk, west to east                     South  Gap east of column 2    9.2 um
+============================================ ====== ======================= ========
+
+3 Clocks
+========
+
+clk (100 MHz) and hclk (50 MHz) are asynchronous to each other, and every
+crossing between them is synchronized inside the block. In mode shift both
+run at 25 MHz. The chip's clock tree must deliver clk to the block's clk pin
+and to the decoder with a skew that the decoder budget of section 5
+includes.
+
+4 Resets
+========
+
+rst_n and hresetn are active low and may be asserted at any time, without
+regard to either clock. rst_n may be released at any time, because the block
+releases it through its own synchronizer. hresetn must be released
+synchronously to hclk, as AHB-Lite requires, and reach the pin within 9 ns
+of the hclk edge, like the bus inputs. The slave's address-phase logic is
+reset by hresetn directly, so that it can take a transfer in the first cycle
+after the release, and its recovery and removal are timed against that
+budget. Each reset must stay asserted for at least the minimum length given
+in the Trondheim-FSYNC specification, section 9.3, with both clocks running.
+The block does not need the two resets together, and either may be asserted
+alone.
+
+5 Decoder route budget
+======================
+
+The route between the block's east pins and the decoder has no room for a
+flop stage, so every dec_* path is timed from the clk pin of the block. The
+block uses 3.5 ns of the 10 ns period for an output, and the chip has the
+6.5 ns of output delay for the route, the repeaters, the decoder's setup
+time and the clock skew between the block's clk pin and the decoder's flops.
+For dec_fail the chip has the 6.5 ns of input delay for the decoder's
+clock-to-output delay, the route and the same skew. These figures hold at
+the slow corner with 0.3 ns of setup uncertainty inside the block's share.
+For hold, the minimum output and input delays are 0 ns, so the block's
+outputs must not change before the decoder's hold time after the clock at
+its flops, and the chip must check that from the fast-corner timing view.
+Inside the block the east flops take an early branch of the clock tree, with
+an insertion below 2.0 ns at the slow corner, as derived in the
+Trondheim-FSYNC specification, section 8.2.
+
+6 Test modes
+============
+
+In mode func scan_en and scan_mode must be held low. In mode shift both are
+high, clk and hclk run at 25 MHz, and the eight chains shift from scan_in[i]
+to scan_out[i], chains 0 to 6 on clk and chain 7 on hclk. scan_mode passes
+the reset pins straight through the block's reset synchronizers, and scan_en
+opens every clock gate. scan_out is held low while scan_mode is low.
+
+7 Power
+=======
+
+The block's supply nets are VPWR and VGND. Its grid is fed at the ends of
+its straps on the die edges, met5 on the west and east edges and met4 on the
+south and north edges, and the chip grid must reach those pins. The block is
+held to a static IR drop limit of 2% of 1.8 V on each rail, with 6 mW taken
+for each macro, measured from those feeds. The drop of the chip grid up to
+the feeds adds to it, so the chip's share of its own drop limit must be
+taken on top of the block's.
+
+8 Hand-off views
+================
+
+The block is handed over with the views below, each built from the routed
+database. The layout flow reaches detailed placement so far, and none of
+these views exists yet.
+
+========== ======================================================================
+View       Content
+========== ======================================================================
+GDS        Layout of the block
+LEF        Abstract with pins, obstructions and supply pins
+Liberty    Timing view at each sign-off corner, slow and fast
+Netlist    Routed Verilog netlist
+SPEF       Parasitics extracted from the routed layout
+SDC        Constraints of modes func and shift
+========== ======================================================================

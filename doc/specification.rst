@@ -1,0 +1,1065 @@
+=============================
+Trondheim-FSYNC specification
+=============================
+
+1 Design
+========
+
+Trondheim-FSYNC finds the codeword boundaries in a continuous stream of
+soft bits from a satellite downlink demodulator. The link sends LDPC
+codewords back to back with no attached sync marker, so the boundaries are
+found from the parity checks of the code alone. The block stands between the
+demodulator, on the west edge, and the decoder, on the east edge. It passes
+the stream through to the decoder and, once locked, flags the first bit of
+every codeword.
+
+Acquisition has three steps. The block takes a snapshot of two codewords of
+4-bit LLRs. It scores every candidate offset by a soft syndrome, K offsets at
+a time, over one to four snapshots, and keeps the best. It then decodes one
+aligned codeword at the best offset by layered normalized min-sum and locks
+when the syndrome clears and the codeword edges agree with the stream. A
+decoder failure or a software command restarts acquisition.
+
+The block is one flat level on sky130hd. The main clock clk runs at 100 MHz
+and the AHB-Lite register slave runs on the asynchronous fabric clock hclk at
+50 MHz. The parameter CANDIDATES (K) is the number of offsets scored in one
+pass. It may lie between 4 and 24, and the sweep time scales as 1/K. It is
+set to come nearest 80,000 placed cells. The RTL and the first synthesis use
+K = 16, and the first placement at K = 16 holds 85,745 cells without taps.
+
+The block contains the units below, one module or more each. The cell counts
+are those of the first synthesis of the whole block at K = 16, at the slow
+corner and without the macros.
+
+================== =================== ================================================== =======
+Unit               Module              Function                                           Cells
+================== =================== ================================================== =======
+Capture            fsync_capture       Input registers, position counter, snapshot            922
+                                       writes, confirmation load, pass-through to the
+                                       decoder with realignment and start flag
+Sweep scheduler    fsync_sweep         Pass, group and term counters, offset table, run     3,792
+                                       and head-fill addresses, wrap masks
+Window             fsync_window        Four banks, read registers, run alignment, head     19,542
+                                       buffer, posterior read and write paths
+Check-node array   fsync_check_array   32 x K lanes, wrap select, group adder tree,        17,461
+                                       pass accumulators
+Score accumulator  fsync_score         Score read-modify-write, best offset, probe          4,596
+Confirmation       fsync_confirm       Layered normalized min-sum, message banks,         22,651
+                                       syndrome, edge check
+Control            fsync_control       Acquisition state machine, lock, restart              422
+Register slave     fsync_regs          AHB-Lite slave, registers, interrupt, crossings        753
+Top level          fsync               Reset synchronizers, port buffers, glue                590
+Total                                                                                     70,731
+================== =================== ================================================== =======
+
+The window holds more than its share because the head buffer alone is
+16 x (30 + 2K) x 4 flops (3,968 at K = 16), each with a write and shift
+multiplexer. The block has 18,412 registers, and synthesis uses no cell that
+the kit update bans (section 13.5).
+
+Every kit cell that the RTL names stands behind a wrapper: fsync_sram (the
+SRAM macro), fsync_clock_gate (sky130_fd_sc_hd__sdlclkp), fsync_sync
+(two-flop synchronizer) and fsync_reset_sync. The top module is fsync.
+
+The main figures of the block are listed below.
+
+=========================================== =================================
+Figure                                      Value
+=========================================== =================================
+Main clock (clk)                            100 MHz
+Fabric clock (hclk)                         50 MHz, asynchronous to clk
+Input rate                                  Up to 4 LLRs of 6 bits per clk cycle
+Offsets scored per pass                     K
+Pass length                                 1,024 clk cycles
+Passes in a full sweep                      ceil(8,176 / K), 511 at K = 16
+Snapshots per acquisition                   1 to 4
+Confirmation iterations                     1 to 8 per try
+Confirmation tries                          1 to 15
+SRAM macros                                 15 of 512 x 32 bits
+Die                                         2,973.90 x 2,336.48 um
+=========================================== =================================
+
+2 Code
+======
+
+2.1 Parity-check matrix
+-----------------------
+
+The code is quasi-cyclic. Its parity-check matrix is a 2 x 16 array of
+511 x 511 circulants of weight two, which gives codewords of n = 8,176 bits
+and 1,022 checks of 32 bits each. Codeword bit 511b + j belongs to block
+column b (b = 0..15, j = 0..510). Check i (i = 0..510) of block row r
+(r = 0, 1) is the XOR of the bits 511b + ((p[r][b][e] + i) mod 511) over the
+16 block columns and the two offsets e = 0, 1. The matrix has rank 1,020,
+so a codeword carries 7,156 information bits (rate 0.875).
+
+An LLR v > 0 stands for bit 0 and v < 0 for bit 1. An LLR of 0 counts as
+sign 0.
+
+2.2 Offset table
+----------------
+
+The offset table p[r][b][e] is fixed, as listed below.
+
+======= ========== ========== ========== ==========
+Column  p[0][b][0] p[0][b][1] p[1][b][0] p[1][b][1]
+======= ========== ========== ========== ==========
+0       60         349        163        457
+1       331        415        440        75
+2       458        297        307        112
+3       215        29         401        202
+4       225        258        122        468
+5       41         220        56         506
+6       50         87         230        168
+7       456        228        350        218
+8       160        395        107        267
+9       192        486        381        228
+10      366        45         295        339
+11      236        314        216        452
+12      444        182        59         350
+13      318        79         219        323
+14      453        294        62         452
+15      357        290        245        482
+======= ========== ========== ========== ==========
+
+Every bit lies in exactly four checks, two in each block row. The table has
+two properties that the design relies on, and the reference model asserts
+both:
+
+* No two checks share more than one bit, so the code has no 4-cycles.
+* For every (r, b), (p[r][b][1] - p[r][b][0]) mod 511 lies between 32 and
+  479 (between 33 and 450 in this table). No two checks of one group of 32
+  consecutive checks therefore share a bit, and confirmation needs no
+  forwarding inside a group.
+
+3 Input stream and snapshot
+===========================
+
+3.1 Stream positions
+--------------------
+
+Each valid beat on dmd_llr carries four 6-bit two's-complement LLRs, the
+earliest in bits 5:0. The position counter counts valid beats modulo 2,044
+from reset, and beat 0 is the first beat sampled at the third rising clk
+edge after rst_n rises or later (section 9.3). Lane i of
+beat n has stream position 4n + i modulo 8,176. A candidate offset t
+(0 <= t < 8,176) means that a codeword starts at stream position t.
+
+3.2 Snapshot
+------------
+
+The snapshot LLR keeps 4 bits: q4 = clamp(v >>> 1, -7, +7), with an
+arithmetic shift that rounds toward minus infinity. Its sign is bit 3 and its
+magnitude is 0 to 7.
+
+A snapshot holds two codewords, 16,352 LLRs at snapshot positions
+x = 0..16,351. It is taken from the first beat with counter 0 after the
+capture starts, for 4,088 consecutive valid beats. Snapshot word w
+(0..2,043) holds LLRs 8w to 8w + 7, LLR 8w + i in bits 4i + 3 to 4i, and is
+written on port 0 of window bank w mod 4 at address w div 4. Because every
+snapshot starts at counter 0, snapshot position x is stream position x
+modulo 8,176, and the scores of all snapshots refer to one codeword phase.
+
+During confirmation the window holds one codeword of 8-bit posteriors.
+Posterior j (0..8,175) is byte j mod 4 of word w = j div 4, which is stored
+in bank w mod 4 at address w div 4.
+
+4 Sweep
+=======
+
+4.1 Pass schedule
+-----------------
+
+Pass m scores the K offsets t0 to t0 + K - 1, with t0 = K m, for m from
+PASS_FIRST to PASS_LAST. PASS_LAST must be below NPASS = ceil(8,176 / K),
+which is 511 at K = 16. The pass fields are 10 bits wide and name passes 0
+to 1,023, so every pass of a full sweep can be named only for K of 8 and
+above (NPASS is 1,022 at K = 8 and 1,168 at K = 7). A pass visits 32 groups
+G = 0..31, where block row r = G div 16 and group g = G mod 16 holds checks
+32g to 32g + 31 of that row. Group 15 holds only 31 checks, and its lane c =
+31 is disabled. Within a group the pass visits 32 terms j = 0..31, with
+block column b = j div 2 and offset e = j mod 2, one term a cycle. A pass
+therefore takes exactly 1,024 cycles, and the passes of one sweep follow
+back to back.
+
+For term (r, g, b, e) the schedule forms
+
+* s = (p[r][b][e] + 32g) mod 511, the first check's position in the
+  circulant,
+* w = 511 - s, the number of check lanes before the term wraps,
+* a = t0 + 511b + s, the start of the run.
+
+The run is the 31 + K snapshot LLRs at positions a to a + 30 + K. Lane
+(c, k) of the array, for check lane c = 0..31 and candidate k = 0..K-1, takes
+run element c + k when c < w. Otherwise the term has wrapped around its
+circulant, and the lane takes snapshot position t0 + 511b + c - w + k, at the
+head of block column b, from the head buffer (section 4.3). Wrapping depends
+on the table alone. It occurs in 63 of the 1,024 (group, term) pairs of every
+pass, the same ones in every pass.
+
+Each lane keeps the parity of the signs it has seen and their smallest
+magnitude. Term 0 sets both and terms 1 to 31 update them. At the end of the
+group the lane gives +min for even parity and -min for odd parity. The group
+sum of candidate k is the sum over its enabled lanes, and the pass sum is the
+sum of its 32 group sums. A pass sum lies between -7,154 and +7,154
+(1,022 checks of magnitude 7 at most) and is held as a 14-bit signed value.
+
+4.2 Run reads
+-------------
+
+The run of term (r, g, b, e) occupies the snapshot words W0 = floor(a / 8)
+to W0 + n - 1, where n = ceil(((a mod 8) + 31 + K) / 8). Word W0 + i is read
+from bank (W0 + i) mod 4 at address ((W0 + i) div 4) mod 512, on port 0 for
+i = 0..3 and on port 1 for i = 4..7. The window thus offers eight word reads
+a cycle, and port 1 of the banks (W0 + i) mod 4 for i = n..7 is free in that
+cycle. The words needed for each start alignment a mod 8 are listed below.
+
+===== ============================ =====================================
+K     Words n for a mod 8 = 0 to 7 Free port-1 reads a cycle
+===== ============================ =====================================
+16    6, 6, 7, 7, 7, 7, 7, 7       2 for two alignments, 1 for six
+18    7 for every alignment        1
+24    7, 7, 8, 8, 8, 8, 8, 8       1 for two alignments, none for six
+===== ============================ =====================================
+
+4.3 Head buffer
+---------------
+
+The head buffer holds, for each block column b, H = 30 + 2K slots (62 at
+K = 16). Slot i holds snapshot position hb + i, with hb = t0 + 511b for the
+current pass. The current pass uses slots 0 to 29 + K and the next pass
+slots K to 29 + 2K, so both are covered. The buffer works in three ways:
+
+Preload
+    Before the first pass of every sweep all H slots of all 16 columns are
+    loaded, in exactly 2 cycles per column (32 cycles). Column b reads
+    the words that cover its H slots in cycles 2b and 2b + 1, up to eight
+    in the first cycle on both ports and the rest on port 0 in the second.
+    A column needs at most 3 words from one bank for K up to 24.
+
+Shift
+    At the end of every pass each column shifts down by K (slot i takes slot
+    i + K) and hb advances by K. Slots 30 + K to 29 + 2K are then empty.
+
+Fill
+    During a pass the fill engine loads the empty slots. The words
+    floor((hb + 30 + K) / 8) to floor((hb + 29 + 2K) / 8) of every column,
+    in column order and ascending within a column, form the pending list. In
+    each cycle the first pending word whose bank has a free port 1 is read
+    on that port, and its LLRs that fall in the empty slots are written when
+    the data return. At most one fill read is issued a cycle.
+
+Every fill of a pass must have returned by the end of that pass, since only
+the next pass uses it. Fills are issued in the cycle of the term slot that
+leaves their port free, and none during the preload. A late fill stops the
+term stream at the pass boundary, with every port 1 free for fills, until
+the pending list is empty and the last fill has been written. That pass then
+takes more than 1,024 cycles, and PASS_CYCLES shows it.
+
+The reference model runs the fill engine over every pass of a full sweep,
+each with its full pending list, which covers every pass range start. It
+finds no late fill for any K from 4 to 24. Its figures for a few values of K
+are listed below. The slack is the number of pass cycles left after the last
+fill read is issued, and the window's read latency of 3 cycles must fit in
+it.
+
+===== ============= ================ ================ ===============
+K     Fill reads    Cycles with a    Free port-1      Least slack
+      per pass,     free port 1,     reads per pass,  (cycles)
+      most          fewest           fewest
+===== ============= ================ ================ ===============
+4     22            1,024            2,773            1,000
+8     30            1,024            2,283            989
+16    46            1,024            1,259            967
+18    50            1,024            1,024            953
+20    54            725              725              935
+24    62            235              235              371
+===== ============= ================ ================ ===============
+
+4.4 Sweep time
+--------------
+
+A sweep that starts in cycle S presents its preload reads in cycles S + 8 to
+S + 39, and term c of pass m in cycle S + 40 + 1,024 (m - PASS_FIRST) + c
+when no fill is late. A sweep of P passes thus presents its last term in
+cycle S + 39 + 1,024 P, and it ends when the score update of its last pass is
+done (section 5.2). A full sweep at K = 16 has 511 passes and takes about
+523,300 cycles (5.23 ms). The longest pass since the last START is reported
+in PASS_CYCLES, and the testbench reports it as the figure pass_cycles,
+whose goal is 1,024.
+
+5 Scores
+========
+
+5.1 Score words
+---------------
+
+Each offset has one signed 16-bit score. Score word a (0..510) holds the 16
+scores of offsets 16a to 16a + 15. Offset t is in slot q = t mod 16 of word
+t div 16, in score bank q div 2 (all 8 banks at address a), in bits 15:0 for
+even q and 31:16 for odd q. The read-modify-write uses port 0 only, with the
+byte mask set to the slots of the pass. Port 1 serves the software probe.
+
+5.2 Accumulation
+----------------
+
+The pass sums leave the array one sum a cycle, with an index and a valid,
+for a 256-bit register beside the score banks. For a pass whose last term is
+presented in cycle T, the sum of candidate k arrives in cycle T + 16 + k.
+Sixteen parallel sums would need about 240 tracks through one 60 um gap
+between macros, which offers about 120 usable ones.
+
+A pass then reads and writes every score word that its valid offsets touch,
+once each, in the order read, register, add, write. When K is not 4, 8 or 16
+that is up to three words, and the byte mask keeps the sums of the other
+passes. A word takes 2 cycles in the first snapshot, which writes without
+reading, 5 in a later snapshot, and 21 in the last snapshot, which also scans
+the word for the best offset. The update of a pass ends 36 to about 110
+cycles after its last term, well before the sums of the next pass arrive, so
+no address is read while its write is pending.
+
+Every snapshot after the first writes sat16(score + pass sum), which
+saturates at -32,768 and +32,767. Offsets of 8,176 and above, which the last
+pass reaches when K does not divide 8,176, are neither written nor compared.
+
+5.3 Number of snapshots
+-----------------------
+
+SNAPSHOTS lies between 1 and 4, so that a score never clips. The score of one
+offset gains at most 7,154 a snapshot, and 4 x 7,154 = 28,616 stays below
+32,767, while five snapshots of a clean full-scale stream would reach 35,770.
+Saturation is only a guard. Clipping must be avoided because on a clean
+stream the offsets t - 1 and t + 1 score within about 6% of the true offset
+t. A shift by one leaves only the 16 edge bits of the block columns wrong,
+so only the 64 checks on them can fail. Once both sums clip, the tie rule of
+section 5.4 picks t - 1.
+
+5.4 Best offset
+---------------
+
+At the start of the last snapshot's sweep, best_score is set to -32,768 and
+best_offset to K PASS_FIRST. During that sweep each new score of a valid
+offset, taken in increasing offset order, replaces the best when it is
+strictly greater. A tie therefore goes to the lower offset.
+
+5.5 Score probe
+---------------
+
+Software can read the score of any offset through port 1 of the score banks,
+in every state. The score unit returns it 4 clk cycles after the request, or
+5 when it issues a score write in the cycle of the request. One probe is
+served at a time, and a new request before the result replaces the pending
+one. During a sweep the value is the score before or after the current pass
+(order free).
+
+6 Confirmation
+==============
+
+6.1 Load
+--------
+
+The load starts at the first beat whose lane 0 is stream position t, the
+best offset, after LOAD is entered. The capture unit sets the realignment
+a = t mod 4 (section 8.1) and writes the 2,044 realigned beats as posterior
+words, P[j] being the sign-extended 6-bit LLR at stream position t + j. It
+keeps at the same time the received signs of the head bits 511b and the tail
+bits 511b + 510 of the 16 block columns, for the edge check.
+
+6.2 Check messages
+------------------
+
+Each check (r, i) has one message of 47 bits:
+
+* signs, 32 bits, bit j holding the sign of Q of term j,
+* idx, 5 bits, the term of the smallest magnitude,
+* min1 and min2, 5 bits each, the smallest and second smallest magnitudes.
+
+Two checks share one 96-bit word over the three message banks, at address
+256r + (i div 2). Check i mod 2 = 0 lies in bits 47:0 and check i mod 2 = 1
+in bits 95:48. Within a check, signs are bits 31:0, idx 36:32, min1 41:37,
+min2 46:42, and bit 47 is spare. Bank k holds bits 32k + 31 to 32k of the
+word.
+
+The message value of check M for term j is R(M, j) = sgn x mag, with
+mag = (3 x (j = M.idx ? M.min2 : M.min1)) >> 2, a normalization by 0.75.
+The sign is negative when the XOR of all 32 M.signs, XORed with M.signs[j],
+is 1. In the first iteration of every try R_old is 0 for every term. Stale
+or power-up message contents are therefore never read, and a retry is not
+biased by the messages of an earlier codeword.
+
+6.3 Iteration
+-------------
+
+One iteration visits the 32 groups in the order of the sweep, with the same
+terms, check lanes c and positions. Check lane c of term (b, e) is check
+i = 32g + c and reads posterior 511b + ((s + c) mod 511). Each group has two
+phases:
+
+Read phase
+    For terms j = 0..31, Q = sat8(P - R_old), sign_q = (Q < 0) and
+    mag_q = min(abs(Q), 31). signs[j] takes sign_q. Starting from min1 = min2 =
+    31 and idx = 0, mag_q < min1 gives (min2, min1, idx) = (min1, mag_q, j),
+    and otherwise mag_q < min2 gives min2 = mag_q. The syndrome bit of the
+    check is the XOR of (P < 0) over its 32 terms.
+
+Write phase
+    For terms j = 0..31, P is read again, Q = sat8(P - R_old) and P is
+    written back as sat8(Q + R(M_new, j)). The new message M_new is written
+    to the message banks.
+
+An iteration after whose read phases every enabled check has a clear
+syndrome bit ends the try with success. The groups run strictly one after
+the other, so group G + 1 reads the posteriors that group G has written. It
+reads them at least 125 cycles after the write, and no two checks of one
+group share a bit (section 2.2), so no posterior is forwarded.
+
+6.4 Final syndrome pass
+-----------------------
+
+The syndrome of an iteration is formed from the posteriors as they enter it,
+so the result of the last iteration would never be judged. When
+CONFIRM_ITERATIONS iterations have run without a clear syndrome, one
+read-only pass of the read phases follows and forms the final syndrome. The
+try succeeds if it is clear and fails otherwise. ITERATIONS in STATUS gives
+the number of full iterations of the last try.
+
+6.5 Edge check
+--------------
+
+An offset one LLR away from the true one can also decode. The stream read one
+LLR late is the codeword with every block column shifted cyclically by one,
+which is itself a codeword, except for the 16 tail bits, which come from the
+head of the next column. Those are at most 16 errors, and min-sum corrects
+them. The early case is the same with the 16 head bits. The edge check
+compares the decoded signs of the edge bits with the received signs kept at
+the load:
+
+* dh is the number of columns b whose decoded sign of P[511b] differs from
+  the received head sign, and dt the same for P[511b + 510] and the tail
+  signs.
+* dh >= 4 with dt < 4 means one LLR early, and the offset becomes t + 1
+  modulo 8,176.
+* dt >= 4 with dh < 4 means one LLR late, and the offset becomes t - 1
+  modulo 8,176.
+* dh >= 4 with dt >= 4 is a failed try.
+* Otherwise the block locks at t.
+
+After a correction a new confirmation follows, with a load at the next
+codeword and fresh tries. One correction is allowed per acquisition, and a
+second counts as a failed try. STATUS.EDGE counts the corrections.
+
+The number of differing edge bits at a one-LLR late error equals the number
+of columns whose first bit differs from the first bit of the next column,
+and at an early error the same holds for the last bits. A stream in which
+fewer than four of these 16 pairs differ cannot be told from its shifted
+copy by this check. For random data that happens in 697 of 65,536 codewords
+(about 1.1%). When all 16 pairs agree, the stream read one LLR off is itself
+a codeword, and no check based on the code can tell the two offsets apart.
+
+6.6 Cycle counts
+----------------
+
+A group of an iteration takes GROUP_CYCLES = 272 cycles: 32 term slots of 4
+cycles in the read phase, 32 more in the write phase and 16 cycles of
+overhead. The old messages of the group's 16 message words are read on both
+ports of the message banks in its first 8 cycles, except in the first
+iteration of a try, and the 16 new words are written on port 0 in cycles 144
+to 159. Term reads use port 1 of the window alone. A term needs at most 10
+words, at most 4 of them in one bank, and reads one word per bank and cycle
+over the 4 cycles of its slot. The posterior writes use port 0 with the byte
+mask, 13 cycles after the term's reads, so they never meet a port-1 read of
+the same address in one cycle.
+
+An iteration takes 32 x 272 = 8,704 cycles. A group of the final syndrome
+pass takes FINAL_GROUP_CYCLES = 128 cycles, and the syndrome of the pass is
+known 16 cycles after its last group, 4,112 cycles in all. The edge check
+takes EDGE_CYCLES = 31 cycles: 8 cycles for the last writes to land, 16
+cycles of reads (the head of a column on port 0, its tail on port 1) and
+the verdict.
+
+A try that starts in cycle C with n full iterations ends in cycle C + N,
+edge check included, as listed below.
+
+=============================================== ==================================
+Outcome                                         N
+=============================================== ==================================
+Success after iteration n                       1 + 8,704 n + 31
+Success in the final syndrome pass              1 + 8,704 n + 4,112 + 31
+Failure in the final syndrome pass              1 + 8,704 n + 4,112
+=============================================== ==================================
+
+The longest try, eight iterations followed by a clear final pass, takes
+73,776 cycles (738 us).
+
+7 Acquisition and control
+=========================
+
+7.1 States
+----------
+
+The control unit has the states below, as read in STATUS.STATE.
+
+===== ========= =================================================================
+Code  State     Activity
+===== ========= =================================================================
+0     IDLE      No acquisition. The decoder stream passes with dec_start low.
+1     CAPTURE   Waits for counter 0, then writes one snapshot.
+2     SWEEP     Preload, passes PASS_FIRST to PASS_LAST, score updates.
+3     LOAD      Waits for the best offset, then loads one codeword.
+4     CONFIRM   Iterations, final syndrome pass and edge check.
+5     LOCKED    dec_start marks codeword starts.
+===== ========= =================================================================
+
+7.2 Normal operation
+--------------------
+
+A START command takes the configuration and begins at snapshot 0. For each
+of the SNAPSHOTS snapshots the block passes through CAPTURE and SWEEP. It
+then enters LOAD at best_offset and CONFIRM. A successful try leads to
+LOCKED and raises the LOCK event. A failed try increments the tries used. If
+fewer than CONFIRM_TRIES tries have been used, LOAD follows again at the same
+offset and takes the next codeword. Otherwise the ACQ_FAIL event is raised
+and acquisition restarts at snapshot 0 with new scores. A successful try
+whose edge check finds the offset one LLR off leads back to LOAD at the
+corrected offset, with the tries used set to 0 (section 6.5).
+
+The check array runs behind a clock gate that is open only in SWEEP, and the
+confirmation unit behind one that is open only in LOAD and CONFIRM.
+
+7.3 Commands and decoder failure
+--------------------------------
+
+A START command is accepted in every state. It drops lock, with an UNLOCK
+event if the block was locked, takes the new configuration and starts
+acquisition at snapshot 0. A STOP command returns the block to IDLE from
+every state, with an UNLOCK event if it was locked.
+
+dec_fail is a one-cycle strobe, registered at the east pins. In LOCKED it
+drops lock, raises UNLOCK and restarts acquisition at snapshot 0. In every
+other state it is ignored. A dec_fail and a START that reach the control
+unit in the same cycle give one restart, with the new configuration, and one
+UNLOCK event if the block was locked. A dec_fail and a STOP in the same
+cycle give IDLE, with one UNLOCK event if the block was locked.
+
+7.4 Acquisition time
+--------------------
+
+At one beat per cycle, a snapshot takes up to 2,043 cycles of waiting for
+counter 0 and 4,088 cycles of writing, and a load up to 2,043 cycles of
+waiting for the offset and 2,044 cycles of writing. The sweep takes the time
+of section 4.4 and a try that of section 6.6. At K = 16 a full sweep of one
+snapshot followed by a try that succeeds after three iterations thus takes
+at most 6,131 + 523,340 + 4,087 + 26,144 = 559,702 cycles, about 5.6 ms. Gaps
+in dmd_valid lengthen the capture and the load by the missing beats.
+
+8 Decoder port
+==============
+
+8.1 Pass-through
+----------------
+
+The capture unit registers dmd_valid and dmd_llr at the west pins. A
+realignment register loads the previous beat on every valid beat and never
+on an invalid cycle, so gaps in the input never mix stale lanes into a beat.
+With alignment a (0..3), the output beat for input beat n + 1 carries the
+previous beat's lanes a to 3 in lanes 0 to 3 - a and the current beat's
+lanes 0 to a - 1 in lanes 4 - a to 3. The alignment is a = t mod 4 from the
+start of LOAD, and it stays during LOCKED. It is 0 after reset and keeps its
+value in the other states. When it changes, up to three LLRs are skipped or
+repeated. LLRs before the first dec_start have no codeword meaning.
+
+The pass-through has four register stages, listed below.
+
+====== ================================= ==================================================
+Edge   Register                          Content
+====== ================================= ==================================================
+E      Input register (west pins)        dmd_valid and dmd_llr as sampled
+E + 1  Aligned register                  Realigned beat
+E + 2  Middle register                   dec_start qualified by LOCKED
+E + 3  Output register (east pins)       dec_valid, dec_llr and dec_start, each through one
+                                         output buffer
+====== ================================= ==================================================
+
+The output beat for an input beat sampled at edge E is on the pins from edge
+E + 3 on. The latency is fixed in cycles, and gaps pass through unchanged.
+dec_valid is high for exactly one cycle per output beat. dec_start is high on
+the output beat whose lane 0 is stream position t, the locked offset, and
+only in LOCKED. The realignment register is cleared by rst_n, so the first
+output beat after reset carries zeros in the lanes that it takes from the
+previous beat. The confirmation load and the decoder
+stream take their lanes from the same aligned register.
+
+8.2 Port timing
+---------------
+
+The decoder's clock arrives at its flops with no insertion delay of this
+block, so the decoder budgets count from the clk pin. An output has
+10 - 6.5 - 0.3 = 3.2 ns at the slow corner for the clock insertion, the
+flop's clock-to-output delay, the output buffer and the wire. At ss a scan
+flop takes about 0.69 ns from clock to output and the buf_4 about 0.30 ns
+into the pin's load. With the 5% derate on every late path the insertion at
+the east flops may reach 3.2 / 1.05 - 0.69 - 0.30 = 2.06 ns, so it must stay
+under 2.0 ns at ss, which leaves about 0.05 ns for the wire to the pin. A
+balanced tree from a clock pin 2.1 mm away reaches 2.8 ns or more, so the
+east flops take a short, early branch of the tree, built for them and
+clocked apart for pin timing, and the clock pin stands about 1.4 mm from
+them (section 11.4).
+
+dec_fail arrives 6.5 ns after the clock at the pin and is registered at the
+east pins. It has more than 3 ns of setup slack and needs hold delay at the
+fast corner, because the early branch clocks its flop soon after the pin.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their periods in each mode
+are listed below.
+
+====== ========= ======== ======== ========================================================
+Clock  Port      func     shift    Domain
+====== ========= ======== ======== ========================================================
+clk    clk       10 ns    40 ns    Capture, sweep, window, array, scores, confirmation,
+                                   control
+hclk   hclk      20 ns    40 ns    Register slave, interrupt, status pins
+====== ========= ======== ======== ========================================================
+
+9.2 Crossings
+-------------
+
+The configuration (PASS_RANGE and ACQ_CONFIG at a START write, PROBE_OFFSET
+at a PROBE write) and the command reach clk by a four-phase request and
+acknowledge handshake. The data stay stable in hclk registers until the
+acknowledge. The clk side captures them into staging registers and acts on
+them only if its synchronized copy of hresetn is still inactive 4 clk cycles
+after the capture. Otherwise it discards the capture, so the engine never
+runs on a mixed configuration.
+
+Status (the fields of STATUS, BEST, LOCK_OFFSET, PASS_CYCLES and PROBE_DATA)
+returns by a second four-phase handshake, repeated continuously. The hclk
+side commits a capture only if its synchronized copy of rst_n is still
+inactive 2 hclk cycles later.
+
+The events LOCK, UNLOCK and ACQ_FAIL each cross as a four-phase level
+handshake, never as a toggle. A reset of one side can therefore delay or drop
+a pending event but never invent one. Each domain's crossing logic takes a
+synchronized copy of the other domain's reset.
+
+9.3 Resets
+----------
+
+Each domain has an active-low reset, rst_n for clk and hresetn for hclk. Each
+is asserted asynchronously and released through fsync_reset_sync. A reset of
+one domain alone has the effects below.
+
+rst_n alone
+    Acquisition stops in IDLE, lock is cleared and the decoder outputs
+    (dec_valid, dec_start, dec_llr) go low. Beats on dmd_* are ignored, and
+    the position counter restarts at beat 0 after the release. The registers
+    and IRQ_STATUS keep their values, and no event is raised, not even
+    UNLOCK when the block was locked. Within 3 hclk cycles of rst_n falling,
+    STATUS reads STATE 0, LOCKED 0 and VALID 0 and sts_lock is low. They
+    stay so until the status handshake completes after the release and VALID
+    reads 1. A CTRL write gets an ERROR response over the same time, so that
+    no command reaches a main domain that is in reset or has not yet
+    reported its state.
+
+hresetn alone
+    The registers return to their reset values, IRQ_STATUS clears, sts_lock
+    and sts_irq go low and pending events are dropped. The engine goes on
+    with the configuration it holds until the next START. During the reset
+    ahb_hreadyout is high and ahb_hresp low.
+
+hresetn release
+    AHB-Lite releases HRESETn synchronously to HCLK, so the address phase in
+    the first hclk cycle after the release is taken. The slave's
+    address-phase capture and ready logic are reset by hresetn itself, with
+    recovery and removal timed, and not through the synchronizer.
+    A transfer captured before the synchronized reset has released is held
+    in wait states, with ahb_hreadyout low, until it has, and then completes
+    normally.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+The block has five reset synchronizers, each of two flops that assert
+asynchronously, listed below.
+
+=================== ====== ================== ==========================================
+Instance            Clock  Input              Resets
+=================== ====== ================== ==========================================
+u_reset_core        clk    rst_n              Every clk-domain unit
+u_reset_bus         hclk   hresetn            Registers, IRQ_STATUS, sts_irq
+u_reset_core_cross  clk    rst_n AND hresetn  clk side of every crossing
+u_reset_bus_cross   hclk   rst_n AND hresetn  hclk side of every crossing, status copy,
+                                              sts_lock
+u_reset_core_bus    hclk   rst_n              Nothing, read as a level for the CTRL
+                                              refusal
+=================== ====== ================== ==========================================
+
+A reset of either domain thus clears both ends of every handshake at once,
+so no pending request survives it. After the release each synchronizer holds
+its flops in reset for two more edges of its own clock. The input registers
+and the position counter are released on the second rising clk edge after
+rst_n rises, and the first beat counted is the one sampled at the third
+edge or later.
+
+Each reset must stay asserted for at least 4 hclk periods (80 ns, or 8 clk
+periods) with both clocks running. Because every flop is cleared
+asynchronously, any pulse longer than the flops' minimum reset pulse width
+clears the logic behind it. The minimum length is set instead by what must
+be seen while the reset is held. The hclk copy of rst_n must make STATUS and
+sts_lock read idle within 3 hclk cycles of the fall, and 4 hclk periods hold
+the reset through at least 3 full hclk cycles and 7 full clk cycles wherever
+its edges fall against either clock.
+
+9.4 Modes and test
+------------------
+
+The block has two modes. In func, scan_en and scan_mode are held at 0. In
+shift, both are 1 and every clock runs at 25 MHz. scan_mode makes every
+fsync_reset_sync pass its pin straight through, and scan_en opens every
+clock gate through its test enable.
+
+Every flop is a scan flop, in eight chains. The chains are domain-pure,
+seven on clk and one on hclk, so no lockup latch is needed. The flops are
+swapped for scan flops after the floorplan and stitched by location after
+the first global placement. scan_out is gated by scan_mode, so it is
+constant in func. In the RTL scan_out is tied low and scan_in is unread.
+
+10 Memories
+===========
+
+All 15 memories are sky130_sram_2kbyte_1rw1r_32x512_8, with port 0
+read-write with a 4-bit byte mask and port 1 read-only. Read data are valid
+after the falling edge of the macro clock, so every read is registered at the
+next rising edge. A macro output may drive 27.6 fF at most, so only one
+buffer beside the pin and its wire stand between the output and the read
+register. The groups are listed below.
+
+========= ============================== ============================== ==========================================
+Group     Instances                      Content                        Ports
+========= ============================== ============================== ==========================================
+Window    u_window/u_bank0..3 (W0..W3)   Snapshot words (section 3.2),  Capture writes port 0. The sweep reads
+                                         or posteriors in confirmation  both ports. Confirmation reads both ports
+                                                                        and writes port 0.
+Scores    u_score/u_bank0..7 (S0..S7)    Score words (section 5.1)      Port 0 read-modify-write, port 1 probe
+Messages  u_confirm/u_bank0..2 (M0..M2)  Check messages (section 6.2)   Both ports read, port 0 writes
+========= ============================== ============================== ==========================================
+
+Each instance is an fsync_sram whose macro instance is u_macro. The wrapper
+keeps the macro's active-low selects and write enable, so the requesting
+register drives the macro pin with no gate between, and nothing but the
+read register stands on the read data.
+
+A request presented in cycle T is registered at the end of T, the macro is
+clocked at the end of T + 1, and the read data are valid in cycle T + 3.
+Every bank and port takes one request a cycle. A write presented in cycle T
+is seen by every read presented in cycle T + 1 or later. A port-1 read of
+the address that port 0 writes in the same cycle returns undefined data,
+because the macro reads and writes at the same falling edge, so no client
+issues one:
+
+* The sweep never writes, and the capture writes only in CAPTURE and LOAD,
+  when no other client reads.
+* Confirmation writes a posterior 13 cycles after the term's reads
+  (section 6.6).
+* A probe that meets a score write of the same cycle is issued one cycle
+  later (section 5.5).
+
+11 Floorplan
+============
+
+11.1 Macro arrangement
+----------------------
+
+The macros measure 683.1 x 416.54 um, with port 0 on the south edge and
+port 1 on the north edge in R0. They stand in four columns and four rows,
+placed so that every port faces the channel of the logic that uses it. The
+rows are listed below from south to north.
+
+===== ======================== =========== ==================================================
+Row   Macros, west to east     Orientation Facing channel
+===== ======================== =========== ==================================================
+D     W2, W3, free slot, M2    MX          Port 0 up into the central channel, port 1 down
+                                           into the south channel
+C     W0, W1, M0, M1           R0          Port 0 down into the central channel, port 1 up
+                                           into the north channel
+B     S4, S5, S6, S7           MX          Port 0 up into the score channel
+A     S0, S1, S2, S3           R0          Port 0 down into the score channel
+===== ======================== =========== ==================================================
+
+The free slot stands in column 2, beside W3, rather than at the east end,
+so that the buses between the window and the confirmation unit stay short.
+The macros are placed at the origins below (lower left corner, um).
+
+===== ========= ========= ========= ========= =========
+Row   y         Column 0  Column 1  Column 2  Column 3
+===== ========= ========= ========= ========= =========
+D     53.46     30.36     773.72    free      2,260.44
+C     915.96    30.36     773.72    1,517.08  2,260.44
+B     1,378.26  30.36     773.72    1,517.08  2,260.44
+A     1,888.86  30.36     773.72    1,517.08  2,260.44
+===== ========= ========= ========= ========= =========
+
+11.2 Channels
+-------------
+
+The central channel follows the data from west to east. Capture stands at
+the west pins, the window read registers and run alignment between W0/W1 and
+W2/W3, the lanes, adder tree and pass accumulators beside them, and the
+decoder output flops at the east pins. Port 1 read data of the window banks
+reach the read registers through the gaps beside W1 and W3. The confirmation
+unit fills the free slot of row D, between W3 and M2 and across the central
+channel from M0 and M1, and spills into the central channel. The score
+channel holds the score read registers, adders and best-offset logic, fed
+one sum a cycle through the gap west of S5. The fabric and scan pins stand
+on the south edge below W2 and W3. The register slave, the crossings and
+control are left to the placer, which seats them in the central channel near
+its middle, because control talks to every unit.
+
+Each channel is sized from the cells placed in it, at no more than 60% local
+density at the first global placement, and from the pins and port-1 wiring
+that face it. The requested heights are listed below. Each macro's top edge
+lies 0.8 um above a multiple of 6.9 um, one global-routing cell of 15 met2
+tracks, which rounds every channel up.
+
+=========== ========== ========== ==================================================
+Channel     Requested  Height     Sized by
+=========== ========== ========== ==================================================
+South       40 um      42.58 um   Port-1 wiring of row D, pins below W2 and W3
+Central     440 um     445.96 um  Cells of capture, window, array, control and the
+                                  spill of confirmation
+North       40 um      45.76 um   Port-1 wiring of row C
+Score       90 um      94.06 um   Score cells and the routing of the score words
+Top         20 um      20.20 um   Port-1 ties of row A
+=========== ========== ========== ==================================================
+
+The central channel is wider than the 250 um first planned because the
+units in it are larger than estimated (section 1). After the scan swap the
+check array takes about 0.23 mm2, the window 0.27 mm2 and confirmation
+0.33 mm2, and the free slot offers about 0.31 mm2 of rows.
+
+11.3 Die size
+-------------
+
+Utilization is the placed standard-cell area, taps included, over the core
+area outside the macros and their halos. The halo is 30.13 um east and west,
+half the gap between columns, so the gaps carry wires only, and 10 um north
+and south. The die is derived as follows:
+
+* Width. The column pitch is 743.36 um, the macro width and a 60.26 um gap,
+  a whole number (808) of met4 pitches so that every column sees the same
+  tracks. The core is 3 x 743.36 + 683.1 = 2,913.18 um wide (6,333 sites),
+  with the outer macros flush with its west and east edges so that no short
+  row forms beside them. A margin of 30.36 um on each side carries the wires
+  of the macros' side pins, which gives 2,973.90 um.
+* Height. The four rows of macros and the five channels of section 11.2 give
+  a core of 851 rows (2,314.72 um). Margins of 10.88 um (4 rows) give
+  2,336.48 um.
+* Utilization. The first placement at K = 16 holds 1,116,049 um2 of cells and
+  taps: 870,850 um2 from synthesis, 115,076 um2 added by the scan swap,
+  33,090 um2 of taps and 97,033 um2 of repair, port and scan buffers. At 56%
+  that needs 1.99 mm2 of free core. The width is fixed by the columns, so the
+  central channel takes what the other channels leave, and the core outside
+  the macros and halos is 1,980,824 um2 (56.3%).
+
+The die is 2,973.90 x 2,336.48 um (6.95 mm2), 1.27:1. It is squarer than the
+1.4:1 first planned, because the 56% utilization decides the height once the
+width is fixed by the four macro columns.
+
+11.4 Pins
+---------
+
+The demodulator pins are on the west edge and the decoder pins on the east
+edge, both centred on the central channel. The clock pin clk and rst_n are
+on the south edge below the gap between the free slot and M2, so that the
+main trunk rises through that gap to the central channel. hclk, hresetn and
+the AHB-Lite, status and scan pins are on the south edge below W2 and W3.
+The pin order and layers are given in the Trondheim-FSYNC integration notes,
+section 2.
+
+12 Power grid
+=============
+
+The grid has met1 rails (0.48 um), met4 straps 1.6 um wide at a pitch of
+27.14 um in the channels and the column gaps, and met5 straps 3.2 um wide at
+a pitch of 27.2 um across the die, which meet the macros' met4 rings. The
+straps in the gaps join the grids above and below a macro row by wire, not
+through the macro rings. Signals route on met1 to met4, and met5 carries
+power alone. The supply pins stand only at the strap ends on the die edges,
+met5 on the west and east edges and met4 on the south and north edges, so
+that the analysis sees the drop along the whole strap.
+
+Static IR drop must stay within 2% of 1.8 V (36 mV) on each rail, with 6 mW
+taken for each macro. The met5 straps are sized as follows. The block's
+estimate at the typical corner with an activity of 0.1 is 226 mW, 90 mW of
+it in the macros, so about 126 mA flow in each rail. The core holds about 85
+met5 straps of each net, so a strap carries about 1.5 mA, drawn along its
+length and fed at both ends. Its resistance end to end is
+0.0285 x 2,973.9 / 3.2 = 26.5 ohm, and its middle drops 1.5 mA x 26.5 / 8,
+about 5 mV. That leaves about 31 mV for the met4 straps, the rails and the
+vias. The flow's estimate on the first placement is 0.77% on VPWR and 0.68%
+on VGND. These figures rest on the typical-only SRAM view and an assumed
+activity, and are estimates.
+
+13 Timing
+=========
+
+13.1 Corners
+------------
+
+Setup is met at ss, 1.60 V, 100 C, and hold at both the slow and the fast
+corner. The setup uncertainty is 0.3 ns and the hold uncertainty 50 ps, with
+5% on-chip variation on extracted parasitics.
+
+13.2 Port budgets
+-----------------
+
+The port budgets leave the block the shares of the period listed below, at
+ss with the setup uncertainty of 0.3 ns. The decoder budget is derived in
+section 8.2.
+
+==================================== ===================================== ===========
+Path                                 Share                                 Time
+==================================== ===================================== ===========
+dmd_* to the input registers         10 - 4.0 - 0.3, from the mean clock   5.7 ns
+                                     arrival
+Input registers to dec_*             10 - 6.5 - 0.3, from the clk pin      3.2 ns
+dec_fail to its register             10 - 6.5 - 0.3, from the clk pin      3.2 ns
+ahb_* inputs to hclk registers       20 - 9.0 - 0.3                        10.7 ns
+hclk registers to ahb_*, sts_*       20 - 9.0 - 0.3                        10.7 ns
+ahb_hwdata to ahb_hreadyout and      20 - 9.0 - 9.0 - 0.3                  1.7 ns
+ahb_hresp
+==================================== ===================================== ===========
+
+The last path is combinational, because a write with invalid data gets an
+ERROR response in its data phase and a valid one completes with no wait
+state. Its 1.7 ns include the input and output buffers, so the value checks
+run in parallel, selected by the registered address-phase decode, with one
+gate to the port.
+
+13.3 Macro reads
+----------------
+
+Macro read data come 0.4 to 0.5 ns after the falling edge. With a 10% derate
+for the typical-only macro view, about 4 ns remain to the read registers.
+The sweep path is scheduler, address register, macro, read register, run
+alignment with head select, run register and lane update, with one register
+per step, so the half-cycle macro read has only to reach the read registers.
+The macros' 0.04 ns slew limit on address and mask pins is met by no cell, so
+those pins are held to the SDC's slew limit instead.
+
+13.4 Timing exceptions
+----------------------
+
+The constraints of mode func hold the exceptions below, each with its
+reason.
+
+========================================= ==========================================================
+Exception                                 Reason
+========================================= ==========================================================
+Maximum delay 10 ns between clk and hclk, Commands, status and events cross as four-phase handshakes
+both ways, without clock latency          through two-flop synchronizers, with the data held until
+                                          the acknowledge. One clk period keeps each word well
+                                          inside the two stages.
+No hold check between clk and hclk        The clocks are asynchronous, and the synchronizers resolve
+                                          any arrival.
+Maximum delay 10 ns from rst_n            rst_n asserts at any time and is released through the
+                                          reset synchronizers, which its net must reach within one
+                                          clk period.
+No hold check from rst_n                  The synchronizers resolve any arrival.
+Maximum delay 20 ns from hresetn to clk   The clk side takes its own synchronized copy of hresetn,
+                                          which gets one hclk period including the fabric's 9 ns.
+No setup check from scan_in in func       scan_en is held low, so no scan input is captured. Hold
+                                          stays timed, so that layout repairs the scan paths.
+========================================= ==========================================================
+
+13.5 Cell restrictions
+----------------------
+
+The cells that the kit update bans are excluded from the first synthesis and
+from every repair step onward, so the kit-update ECO never has to replace
+them. The list is:
+
+* the delay gates, sky130_fd_sc_hd__dlygate* and sky130_fd_sc_hd__dlymetal*,
+* the x1 clock cells, clkbuf_1, clkinv_1 and clkinvlp_2,
+* the a2bb2o and o2bb2a gates at every drive.
+
+clkinvlp_2 is banned with the x1 cells because it is weaker than clkinv_1,
+with an output resistance of 5.4 and 7.2 kohm against 3.8 and 5.8 kohm.
+Hold repair therefore uses ordinary buffers. Every run record counts the
+banned instances after synthesis and after placement, and the count must be
+0.
+
+14 Verification
+===============
+
+14.1 Reference model
+--------------------
+
+A Python reference model is bit-exact with the RTL for the snapshot, the
+pass sums, the scores and best offset, the head fills, the confirmation with
+its messages and edge check, and the decoder stream. Its self-check asserts
+the properties of the offset table (section 2.2), that its encoder's words
+satisfy every check, that a lane-by-lane pass agrees with its fast form, that
+no head fill is late over every pass of a full sweep at the chosen K, and
+that a noise-free full-scale stream over four snapshots never saturates a
+score and gives the true offset with 28,616. It also writes the test vectors
+to tests/cases: codewords with noise at a chosen offset, and the expected
+results and decoder stream of each case.
+
+14.2 Testbench
+--------------
+
+The self-checking testbench is written from this specification by an author
+other than the RTL's. It drives the ports alone and compares every result
+with the case's expected values. The runs are listed below, each selected by
+the plusarg test.
+
+============ ==========================================================================
+Run          Coverage
+============ ==========================================================================
+workload     Sustained workload at t = 5,000, two snapshots of 16 passes with random
+             gaps in dmd_valid, lock and decoder stream. It prints the figure
+             pass_cycles, the longest pass in steady state, and gives the activity
+             for power.
+first_pass   Pass range 0 to 1 with t = 3 and t = 0
+last_pass    The last pass alone, best offset below 8,176, ACQ_FAIL, and the block
+             starting over by itself
+gaps         Random gaps at alignments 1, 2 and 3, decoder stream compared with the
+             model
+retry        A failed try on a noisy variant followed by a lock on the retry
+iterations   A codeword that clears only in the final syndrome pass after 8
+             iterations, and one weak wrong sign with one iteration
+full_scale   Noise-free full-scale stream over four snapshots, best offset t with
+             score 28,616
+scores       Every score of passes 0 to 3 over two snapshots, read by PROBE
+edge         Best offset one LLR early and one LLR late, corrected by the edge check,
+             lock at t with EDGE 1
+decfail      dec_fail in IDLE, while acquiring and while locked, with START in the
+             same cycle, STOP while locked and while sweeping, and the ACQ_FAIL
+             interrupt
+resets       Each reset alone and both together in mid-traffic, at the minimum
+             length, a reset in each cycle of a START and of a PROBE handshake, and
+             an access in the first cycle after each reset
+ahb          Reset values, every register, commands, every ERROR case, writes during
+             CMD_BUSY, probes, back-to-back transfers and wait states, and transfers
+             during each reset
+============ ==========================================================================
+
+14.3 Own scripts
+----------------
+
+Short scripts of the project cover what the sign-off command does not:
+
+* a four-state simulation from an unknown start and from a reset in
+  mid-sweep, with both resets at their minimum length in either release
+  order, in which no control output and no register read is unknown after
+  reset,
+* a scan shift simulation of the placed netlist through every chain,
+* a floorplan check of the placed design against the floorplan and scan
+  targets: macro rows and orientation, utilization, keep-outs, taps, pin
+  sides, routing layers, chains, and the cell density of each channel after
+  global placement.
