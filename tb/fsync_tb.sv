@@ -162,7 +162,7 @@ module fsync_tb;
   bus_item_t   bus_items[$];
   bus_result_t bus_results[$];
   bit          ours_in_data  = 1'b0;
-  bit          bus_waits_ok  = 1'b0;
+  bit          bus_hold_ok   = 1'b0;
   bit          bus_abort_ok  = 1'b0;
   realtime     bus_edge_time = -1.0;
   event        bus_data_phase;
@@ -553,14 +553,16 @@ module fsync_tb;
           if (ready !== 1'b1 && ready !== 1'b0)
             broken = 1'b1;
           if (!ready) begin
-            if (response) begin
+            if (response === 1'b1) begin
               if (error_first)
                 broken = 1'b1;
               error_first = 1'b1;
-            end else begin
+            end else if (response === 1'b0) begin
               if (error_first)
                 broken = 1'b1;
               waits++;
+            end else begin
+              broken = 1'b1;
             end
           end
         end
@@ -575,6 +577,7 @@ module fsync_tb;
               bus_results[data_item].error = response;
               bus_results[data_item].waits = waits;
               bus_results[data_item].legal = !broken && (response === 1'b1 ? error_first : (response === 1'b0 && !error_first));
+              check_waits(bus_items[data_item], waits);
             end
           end
           data_item   = address_item;
@@ -642,6 +645,22 @@ module fsync_tb;
       return write ? $sformatf("write %h to 0x%03h", wdata, addr) : $sformatf("read of 0x%03h", addr);
     endfunction
 
+    // Wait states of every transfer of this slave, whether or not its caller
+    // checks the response. A write takes exactly one and a read none, except in
+    // the first cycle after hresetn, where a transfer is held until the
+    // synchronized reset releases (bus_hold_ok).
+    static function void check_waits(bus_item_t item, int waits);
+      int    expected_waits;
+      string bound;
+      expected_waits = (item.write && item.trans[1]) ? 1 : 0;
+      bound = $sformatf("%0d", expected_waits);
+      if (bus_hold_ok)
+        bound = {bound, " or more"};
+      if (waits < expected_waits || (waits > expected_waits && !bus_hold_ok))
+        fail($sformatf("%s: %0d wait states, expected %s", access_name(item.write, item.addr, item.wdata),
+                       waits, bound));
+    endfunction
+
     static function void check_response(bus_result_t result, bit write, logic [11:0] addr, logic [31:0] wdata,
                                            bit error_expected);
       if (result.aborted) begin
@@ -654,8 +673,6 @@ module fsync_tb;
       else if (result.error != error_expected)
         fail($sformatf("%s: %s response, expected %s", access_name(write, addr, wdata),
                        result.error ? "ERROR" : "OKAY", error_expected ? "ERROR" : "OKAY"));
-      if (result.waits > 0 && !bus_waits_ok)
-        fail($sformatf("%s: %0d wait states", access_name(write, addr, wdata), result.waits));
     endfunction
 
 
@@ -1676,9 +1693,9 @@ module fsync_tb;
       // hresetn alone clears them
       set_phase("ahb hresetn alone");
       pulse_hresetn(reset_min_ns());
-      bus_waits_ok = 1'b1;
+      bus_hold_ok = 1'b1;
       reg_expect(ADDR_ID, {16'h4653, 8'(candidates), 8'h01}, "ID in the first cycle after hresetn");
-      bus_waits_ok = 1'b0;
+      bus_hold_ok = 1'b0;
       expect_reset_values("after hresetn alone");
       wait_status_valid();
       reg_expect(ADDR_STATUS, 32'h10, "STATUS after hresetn alone");
@@ -1962,12 +1979,12 @@ module fsync_tb;
             offer_during_reset();
           join
           // First address phase right after the release
-          bus_waits_ok = 1'b1;
+          bus_hold_ok = 1'b1;
           bus_single(1'b1, ADDR_IRQ_ENABLE, 32'h7, SIZE_WORD, result);
           check_response(result, 1'b1, ADDR_IRQ_ENABLE, 32'h7, 1'b0);
+          bus_hold_ok = 1'b0;
           bus_single(1'b0, ADDR_CTRL, '0, SIZE_WORD, result);
           check_response(result, 1'b0, ADDR_CTRL, '0, 1'b0);
-          bus_waits_ok = 1'b0;
           shadow_irq_enable = 32'h7;
         end
       join
@@ -2076,7 +2093,7 @@ module fsync_tb;
     // First access after the reset: STATUS after hresetn, CTRL (ERROR) after rst_n
     static task access_after_reset(bit main_reset);
       bus_result_t result;
-      bus_waits_ok = 1'b1;
+      bus_hold_ok = !main_reset;
       if (main_reset) begin
         bus_edge_time = $realtime;
         bus_single(1'b1, ADDR_CTRL, COMMAND_STOP, SIZE_WORD, result);
@@ -2085,7 +2102,7 @@ module fsync_tb;
         bus_single(1'b0, ADDR_STATUS, '0, SIZE_WORD, result);
         check_response(result, 1'b0, ADDR_STATUS, '0, 1'b0);
       end
-      bus_waits_ok = 1'b0;
+      bus_hold_ok = 1'b0;
     endtask
 
     // After rst_n, CTRL writes between two STATUS reads without VALID must get
@@ -2305,10 +2322,10 @@ module fsync_tb;
           wait_hclk(4);
           #(hclk_period_ns * 0.21);
           pulse_both(reset_min_ns());
-          bus_waits_ok = 1'b1;
+          bus_hold_ok = 1'b1;
           bus_single(1'b1, ADDR_IRQ_ENABLE, 32'h3, SIZE_WORD, result);
           check_response(result, 1'b1, ADDR_IRQ_ENABLE, 32'h3, 1'b0);
-          bus_waits_ok = 1'b0;
+          bus_hold_ok = 1'b0;
           shadow_irq_enable = 32'h3;
         end
       join

@@ -88,6 +88,7 @@ module fsync_tb_decoder
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) history_valid[i] = 1'b0;
       beat_count = 0;
+      last_beat  = '0;
     end else begin
       for (int i = DEPTH - 1; i > 0; i--) begin
         history_valid[i]    = history_valid[i-1];
@@ -136,13 +137,6 @@ module fsync_tb_decoder
     if (dec_start === 1'b1 && dec_valid !== 1'b1)
       report("dec_start without dec_valid");
 
-    // First beat after reset: the previous beat is undefined
-    if (due && index == 0) begin
-      if (dec_start === 1'b1)
-        report("dec_start on the output of the first beat after reset");
-      return;
-    end
-
     if (!due) begin
       if (dec_valid === 1'b1)
         report($sformatf("dec_valid without an input beat %0d cycles before", LATENCY));
@@ -173,6 +167,13 @@ module fsync_tb_decoder
     end
     if (lock_required && align_now != lock_offset[1:0])
       report($sformatf("beat %0d: alignment %0d while locked at %0d", index, align_now, lock_offset));
+
+    // First beat after reset: realigned against the cleared register, no codeword position
+    if (index == 0) begin
+      if (dec_start === 1'b1)
+        report("dec_start on the output of the first beat after reset");
+      return;
+    end
 
     // Codeword start
     position = (index - 1) % BEATS;
