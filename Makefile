@@ -69,9 +69,10 @@ export LAYOUT_SDC     := $(abspath constraints/fsync_func.sdc)
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: help views synth floorplan place picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim ci clean
+.PHONY: help model views synth floorplan place picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim ci clean
 
 help:
+	@echo "make model            reference model self-check and the vectors against a fresh run"
 	@echo "make views            run-time SRAM Liberty and LEF in $(VIEWS_DIR)"
 	@echo "make synth            synthesis of $(TOP) into $(NETLIST)"
 	@echo "make floorplan        floorplan, power grid, taps and scan flops"
@@ -170,6 +171,14 @@ MUTANTS ?= 1
 comma := ,
 SIGNOFF_QUICK := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
+# Reference model self-check, and the committed vectors against a fresh run
+model:
+	python3 model/fsync_model.py check
+	rm -rf build/cases
+	python3 model/gen_cases.py --output build/cases > /dev/null
+	diff -r tests/cases build/cases > /dev/null \
+	  || { echo "tests/cases differ from model/gen_cases.py's output"; exit 1; }
+
 signoff-quick:
 	signoff run $(SIGNOFF_TOML) --only $(SIGNOFF_QUICK)
 
@@ -219,7 +228,7 @@ bench:
 # as failed without being run, so that a broken netlist costs no layout time.
 # A failed step that signoff/pending lists under its own name (a key without
 # a colon) is open: it is shown, and it does not fail CI.
-CI_STEPS := signoff-quick bench xcheck synth floorplan place early layout-check check-floorplan scan-sim
+CI_STEPS := model signoff-quick bench xcheck synth floorplan place early layout-check check-floorplan scan-sim
 CI_NEEDS := floorplan:synth place:floorplan early:place layout-check:place check-floorplan:place scan-sim:place
 PENDING  := signoff/pending
 

@@ -4,6 +4,8 @@
 # =============================================================================
 
 import argparse
+import re
+import os
 import json
 import math
 import random
@@ -979,11 +981,22 @@ def print_fill_table(first, last):
     return worst_late == 0
 
 
+
+def rtl_candidates():
+    """CANDIDATES as the top module's default sets it."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "fsync.sv")
+    with open(path) as source:
+        found = re.search(r"parameter\s+int\s+CANDIDATES\s*=\s*(\d+)", source.read())
+    if not found:
+        raise SystemExit("CANDIDATES not found in rtl/fsync.sv")
+    return int(found.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Synchronizer reference model.")
     commands = parser.add_subparsers(dest="command", required=True)
     check = commands.add_parser("check", help="run every self-check")
-    check.add_argument("--candidates", type=int, default=16)
+    check.add_argument("--candidates", type=int, default=rtl_candidates())
     check.add_argument("--offset-table", help="JSON offset table to check instead of the built-in one")
     fill = commands.add_parser("fill", help="fill schedule table over a range of K")
     fill.add_argument("--first", type=int, default=MIN_CANDIDATES)

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import re
 import os
 import sys
 import time
@@ -571,9 +572,20 @@ def case_table(summaries):
 # Main
 # =============================================================================
 
+
+def rtl_candidates():
+    """CANDIDATES as the top module's default sets it."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "fsync.sv")
+    with open(path) as source:
+        found = re.search(r"parameter\s+int\s+CANDIDATES\s*=\s*(\d+)", source.read())
+    if not found:
+        raise SystemExit("CANDIDATES not found in rtl/fsync.sv")
+    return int(found.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Generate the synchronizer test vectors.")
-    parser.add_argument("--candidates", type=int, default=16)
+    parser.add_argument("--candidates", type=int, default=rtl_candidates())
     parser.add_argument("--output", default=None, help="folder (default tests/cases)")
     arguments = parser.parse_args()
 

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module fsync #(
-    parameter int CANDIDATES = 16
+    parameter int CANDIDATES = 12
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -147,6 +147,18 @@ module fsync_check_array #(
     logic       accumulate_fresh;
     logic       accumulate_pass_end;
     logic       transfer_start;
+    logic       accumulating_next;
+    logic       accumulate_fresh_next;
+
+    always_comb begin
+        if (group_done) begin
+            accumulating_next = 1'b1;
+            accumulate_fresh_next = group_first;
+        end else begin
+            accumulating_next = accumulating && (accumulate_step != 3'd7);
+            accumulate_fresh_next = 1'b0;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -156,35 +168,86 @@ module fsync_check_array #(
             accumulate_pass_end <= 1'b0;
             transfer_start <= 1'b0;
         end else begin
-            transfer_start <= 1'b0;
+            accumulating <= accumulating_next;
+            accumulate_fresh <= accumulate_fresh_next;
+            transfer_start <= !group_done && accumulating && (accumulate_step == 3'd7) && accumulate_pass_end;
             if (group_done) begin
-                accumulating <= 1'b1;
                 accumulate_step <= 3'd0;
-                accumulate_fresh <= group_first;
                 accumulate_pass_end <= group_pass_end;
             end else if (accumulating) begin
                 accumulate_step <= accumulate_step + 3'd1;
-                accumulate_fresh <= 1'b0;
-                if (accumulate_step == 3'd7) begin
-                    accumulating <= 1'b0;
-                    transfer_start <= accumulate_pass_end;
-                end
             end
         end
     end
 
-    logic signed [13:0] pass_sum [CANDIDATES];
+    // Each accumulator adds in two parts: the low five bits in the cycle of
+    // the quad, the high nine bits one cycle later from the registered carry
+    // and quad sign. A quad of six bits is its low five bits less 32 times its
+    // sign, so the high part moves by at most one. The transfer reads a sum two
+    // cycles after its last quad.
+    // Every accumulator keeps its own copy of the step controls, so that no
+    // control net spans the array in the cycle of an add.
+    logic [13:0] pass_sum [CANDIDATES];
 
     for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_accumulator
-        always_ff @(posedge clk) begin
-            if (accumulating) begin
-                if (accumulate_fresh) begin
-                    pass_sum[candidate] <= 14'(quad[candidate][0]);
-                end else begin
-                    pass_sum[candidate] <= pass_sum[candidate] + 14'(quad[candidate][0]);
-                end
+        logic       low_step;
+        logic       low_fresh;
+        logic       high_step;
+        logic       high_fresh;
+        logic [4:0] low;
+        logic [8:0] high;
+        logic [4:0] addend;
+        logic       addend_negative;
+        logic [5:0] low_next;
+        logic       step_active;
+        logic       step_down;
+        logic [8:0] high_base;
+        logic [8:0] high_next;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                low_step <= 1'b0;
+                low_fresh <= 1'b0;
+                high_step <= 1'b0;
+                high_fresh <= 1'b0;
+            end else begin
+                low_step <= accumulating_next;
+                low_fresh <= accumulate_fresh_next;
+                high_step <= low_step;
+                high_fresh <= low_step && low_fresh;
             end
         end
+
+        assign addend = quad[candidate][0][4:0];
+        assign addend_negative = quad[candidate][0][5];
+        assign low_next = low_fresh ? {1'b0, addend} : {1'b0, low} + {1'b0, addend};
+
+        // The high part moves by carry minus sign, so by -1, 0 or +1. Written
+        // as toggles under a run of ones or zeros, it needs no carry chain.
+        always_comb begin
+            high_base = high_fresh ? 9'd0 : high;
+            for (int bit_index = 0; bit_index < 9; bit_index++) begin
+                logic run;
+                run = step_active;
+                for (int lower = 0; lower < bit_index; lower++) begin
+                    run = run & (high_base[lower] ^ step_down);
+                end
+                high_next[bit_index] = high_base[bit_index] ^ run;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (low_step) begin
+                low <= low_next[4:0];
+                step_active <= low_next[5] ^ addend_negative;
+                step_down <= addend_negative & ~low_next[5];
+            end
+            if (high_step) begin
+                high <= high_next;
+            end
+        end
+
+        assign pass_sum[candidate] = {high, low};
     end
 
     // ------------------------------------------------------------------------

@@ -37,43 +37,58 @@ module fsync_confirm_lane (
     // ------------------------------------------------------------------------
 
     // old_signs rotates once per term, so bit 0 is the sign of the current
-    // term in both phases.
+    // term in both phases. The scaled magnitudes 3 x min >> 2 are taken at
+    // the load, so the term stage only selects and negates.
     logic [31:0] old_signs;
     logic        old_parity;
     logic [4:0]  old_index;
-    logic [4:0]  old_min1;
-    logic [4:0]  old_min2;
+    logic [4:0]  old_scaled1;
+    logic [4:0]  old_scaled2;
+
+    function automatic logic [4:0] scaled(input logic [4:0] minimum);
+        logic [6:0] triple;
+        triple = {2'b00, minimum} + {1'b0, minimum, 1'b0};
+        scaled = triple[6:2];
+    endfunction
 
     always_ff @(posedge clk) begin
         if (old_load) begin
             old_signs <= old_message[31:0];
             old_parity <= ^old_message[31:0];
             old_index <= old_message[36:32];
-            old_min1 <= old_message[41:37];
-            old_min2 <= old_message[46:42];
+            old_scaled1 <= scaled(old_message[41:37]);
+            old_scaled2 <= scaled(old_message[46:42]);
         end else if (old_step) begin
             old_signs <= {old_signs[0], old_signs[31:1]};
         end
     end
 
     // ------------------------------------------------------------------------
-    // R_old of the current term
+    // -R_old of the current term
     // ------------------------------------------------------------------------
 
-    logic [4:0] old_chosen;
-    logic [6:0] old_triple;
     logic [4:0] old_magnitude;
-    logic       old_negative;
+    logic [5:0] old_addend;
 
-    assign old_chosen = (old_term == old_index) ? old_min2 : old_min1;
-    assign old_triple = {2'b00, old_chosen} + {1'b0, old_chosen, 1'b0};
+    always_comb begin
+        if (old_zero) begin
+            old_magnitude = 5'd0;
+        end else if (old_term == old_index) begin
+            old_magnitude = old_scaled2;
+        end else begin
+            old_magnitude = old_scaled1;
+        end
+    end
 
     // The pipeline registers from here on load every cycle. Each holds the
     // current term in the one cycle after its stage, which is when the next
     // stage uses it.
     always_ff @(posedge clk) begin
-        old_magnitude <= old_zero ? 5'd0 : old_triple[6:2];
-        old_negative <= old_parity ^ old_signs[0];
+        if (old_parity ^ old_signs[0]) begin
+            old_addend <= {1'b0, old_magnitude};
+        end else begin
+            old_addend <= 6'd0 - {1'b0, old_magnitude};
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -83,11 +98,7 @@ module fsync_confirm_lane (
     logic [8:0] difference;
 
     always_ff @(posedge clk) begin
-        if (old_negative) begin
-            difference <= {posterior[7], posterior} + {4'd0, old_magnitude};
-        end else begin
-            difference <= {posterior[7], posterior} - {4'd0, old_magnitude};
-        end
+        difference <= {posterior[7], posterior} + {{3{old_addend[5]}}, old_addend};
     end
 
     // ------------------------------------------------------------------------

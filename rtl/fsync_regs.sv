@@ -114,30 +114,31 @@ module fsync_regs #(
     // Data phase
     // ------------------------------------------------------------------------
 
-    logic       data_active;
-    logic       data_bad;
-    logic [3:0] data_index;
-    logic       data_write_ctrl;
-    logic       data_write_range;
-    logic       data_write_config;
-    logic       data_write_probe;
-    logic       data_write_irq_status;
-    logic       data_write_irq_enable;
-    logic       error_tail;
+    logic        data_write;
+    logic        data_bad;
+    logic        data_write_ctrl;
+    logic        data_write_range;
+    logic        data_write_config;
+    logic        data_write_probe;
+    logic        data_write_irq_status;
+    logic        data_write_irq_enable;
+    logic [12:0] read_select;
+    logic        ready_out;
+    logic        response_error;
+    logic        write_accept;
+    logic [25:0] write_data;
 
-    logic       command_busy;
-    logic       mirror_valid;
-    logic       core_in_reset;
-    logic       ctrl_several;
-    logic       range_bad;
-    logic       config_bad;
-    logic       probe_bad;
-    logic       static_error;
-    logic       value_error;
-    logic       data_error;
-    logic       hold_for_reset;
-    logic       error_now;
-    logic       write_now;
+    logic        command_busy;
+    logic        mirror_valid;
+    logic        core_in_reset;
+    logic        ctrl_several;
+    logic        range_bad;
+    logic        config_bad;
+    logic        probe_bad;
+    logic        static_error;
+    logic        value_error;
+    logic        decide;
+    logic        decide_error;
 
     // CTRL is refused from rst_n until status is valid again, so that no
     // command is taken that the core side could drop or act on unseen
@@ -158,8 +159,7 @@ module fsync_regs #(
                         | (data_write_ctrl & (command_busy | core_in_reset))
                         | ((data_write_range | data_write_config | data_write_probe) & command_busy);
 
-    // Value checks on the write data. The write data arrive late in the data
-    // phase and decide the response in the same cycle, so these stay shallow.
+    // Value checks on the write data, taken in the wait state
     assign ctrl_several = (ahb_hwdata[0] & ahb_hwdata[1]) | (ahb_hwdata[0] & ahb_hwdata[2]) | (ahb_hwdata[1] & ahb_hwdata[2]);
     assign range_bad = (ahb_hwdata[9:0] > ahb_hwdata[25:16]) | (ahb_hwdata[25:16] > PASS_LAST_RESET);
     assign config_bad = (ahb_hwdata[2:0] == 3'd0) | (ahb_hwdata[2:0] > 3'd4) | (ahb_hwdata[7:4] == 4'd0) | (ahb_hwdata[7:4] > 4'd8) | (ahb_hwdata[11:8] == 4'd0);
@@ -170,45 +170,81 @@ module fsync_regs #(
                        | (data_write_config & config_bad)
                        | (data_write_probe & probe_bad);
 
-    assign data_error = static_error | value_error;
+    // The responses are registered, so they need bus_reset_n one cycle ahead.
+    // release_seen rises at the first edge after hresetn releases, as the
+    // first stage of u_reset_bus does, one edge before bus_reset_n. The
+    // release is timed against hclk, so this is no synchronizer.
+    logic release_seen;
 
-    // A transfer taken before the synchronized reset has released waits
-    assign hold_for_reset = data_active & ~bus_reset_n;
-    assign error_now = bus_reset_n & data_error;
-    assign write_now = data_active & bus_reset_n & ~data_error;
-
-    assign ahb_hreadyout = ~(hold_for_reset | error_now);
-    assign ahb_hresp = error_now | error_tail;
-
-    // Reset by the pin itself, so that the first address phase after release
-    // is taken. The check flags hold only during a data phase.
     always_ff @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
-            data_active <= 1'b0;
+            release_seen <= 1'b0;
+        end else begin
+            release_seen <= 1'b1;
+        end
+    end
+
+    // A wait state ends in a decision once the bus registers are out of
+    // reset. A read waits only when it was taken before that.
+    assign decide = ~ready_out & ~response_error & release_seen;
+    assign decide_error = static_error | (data_write & value_error);
+
+    assign ahb_hreadyout = ready_out;
+    assign ahb_hresp = response_error;
+
+    // Reset by the pin itself, so that the first address phase after release
+    // is taken. A new address phase is taken only while ready_out is high.
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            data_write <= 1'b0;
             data_bad <= 1'b0;
-            data_index <= 4'd0;
             data_write_ctrl <= 1'b0;
             data_write_range <= 1'b0;
             data_write_config <= 1'b0;
             data_write_probe <= 1'b0;
             data_write_irq_status <= 1'b0;
             data_write_irq_enable <= 1'b0;
-            error_tail <= 1'b0;
-        end else if (hold_for_reset) begin
-            error_tail <= 1'b0;
+            read_select <= 13'd0;
+            ready_out <= 1'b1;
+            response_error <= 1'b0;
+            write_accept <= 1'b0;
         end else begin
-            error_tail <= error_now;
-            data_active <= take;
-            data_bad <= take & address_bad;
-            data_write_ctrl <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_CTRL);
-            data_write_range <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_PASS_RANGE);
-            data_write_config <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_ACQ_CONFIG);
-            data_write_probe <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_PROBE_OFFSET);
-            data_write_irq_status <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_IRQ_STATUS);
-            data_write_irq_enable <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_IRQ_ENABLE);
-            if (take) begin
-                data_index <= address_index;
+            write_accept <= 1'b0;
+            if (ready_out) begin
+                data_write <= take & ahb_hwrite;
+                data_bad <= take & address_bad;
+                data_write_ctrl <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_CTRL);
+                data_write_range <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_PASS_RANGE);
+                data_write_config <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_ACQ_CONFIG);
+                data_write_probe <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_PROBE_OFFSET);
+                data_write_irq_status <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_IRQ_STATUS);
+                data_write_irq_enable <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_IRQ_ENABLE);
+                for (int index = 0; index < 13; index++) begin
+                    read_select[index] <= take & ~ahb_hwrite & ~address_bad & (address_index == 4'(index));
+                end
+                if (take && (ahb_hwrite || !release_seen)) begin
+                    ready_out <= 1'b0;
+                    response_error <= 1'b0;
+                end else if (take && address_bad) begin
+                    ready_out <= 1'b0;
+                    response_error <= 1'b1;
+                end else begin
+                    ready_out <= 1'b1;
+                    response_error <= 1'b0;
+                end
+            end else if (response_error) begin
+                ready_out <= 1'b1;
+            end else if (decide) begin
+                ready_out <= ~decide_error;
+                response_error <= decide_error;
+                write_accept <= data_write & ~decide_error;
             end
+        end
+    end
+
+    always_ff @(posedge hclk) begin
+        if (decide && data_write) begin
+            write_data <= ahb_hwdata[25:0];
         end
     end
 
@@ -231,8 +267,8 @@ module fsync_regs #(
     logic        arrived_unlock;
     logic        arrived_fail;
 
-    assign command_send = write_now & data_write_ctrl & (ahb_hwdata[2:0] != 3'd0);
-    assign probe_send = command_send & ahb_hwdata[2];
+    assign command_send = write_accept & data_write_ctrl & (write_data[2:0] != 3'd0);
+    assign probe_send = command_send & write_data[2];
 
     always_ff @(posedge hclk or negedge bus_reset_n) begin
         if (!bus_reset_n) begin
@@ -245,23 +281,23 @@ module fsync_regs #(
             irq_enable <= 3'd0;
             command_code <= 2'd0;
         end else begin
-            if (write_now && data_write_range) begin
-                pass_first <= ahb_hwdata[9:0];
-                pass_last <= ahb_hwdata[25:16];
+            if (write_accept && data_write_range) begin
+                pass_first <= write_data[9:0];
+                pass_last <= write_data[25:16];
             end
-            if (write_now && data_write_config) begin
-                snapshots <= ahb_hwdata[2:0];
-                iterations <= ahb_hwdata[7:4];
-                tries <= ahb_hwdata[11:8];
+            if (write_accept && data_write_config) begin
+                snapshots <= write_data[2:0];
+                iterations <= write_data[7:4];
+                tries <= write_data[11:8];
             end
-            if (write_now && data_write_probe) begin
-                probe_offset <= ahb_hwdata[12:0];
+            if (write_accept && data_write_probe) begin
+                probe_offset <= write_data[12:0];
             end
-            if (write_now && data_write_irq_enable) begin
-                irq_enable <= ahb_hwdata[2:0];
+            if (write_accept && data_write_irq_enable) begin
+                irq_enable <= write_data[2:0];
             end
             if (command_send) begin
-                command_code <= {ahb_hwdata[1] | ahb_hwdata[2], ahb_hwdata[0] | ahb_hwdata[2]};
+                command_code <= {write_data[1] | write_data[2], write_data[0] | write_data[2]};
             end
         end
     end
@@ -272,8 +308,8 @@ module fsync_regs #(
             irq_status <= 3'd0;
             sts_irq <= 1'b0;
         end else begin
-            if (write_now && data_write_irq_status) begin
-                irq_status <= (irq_status & ~ahb_hwdata[2:0]) | {arrived_fail, arrived_unlock, arrived_lock};
+            if (write_accept && data_write_irq_status) begin
+                irq_status <= (irq_status & ~write_data[2:0]) | {arrived_fail, arrived_unlock, arrived_lock};
             end else begin
                 irq_status <= irq_status | {arrived_fail, arrived_unlock, arrived_lock};
             end
@@ -435,22 +471,30 @@ module fsync_regs #(
 
     assign candidates_field = 8'(CANDIDATES);
 
+    // One AND-OR level behind the registered select
+    logic [31:0] read_value [13];
+
     always_comb begin
-        case (data_index)
-            INDEX_ID:           ahb_hrdata = {16'h4653, candidates_field, 8'h01};
-            INDEX_CTRL:         ahb_hrdata = {23'd0, command_busy, 8'd0};
-            INDEX_PASS_RANGE:   ahb_hrdata = {6'd0, pass_last, 6'd0, pass_first};
-            INDEX_ACQ_CONFIG:   ahb_hrdata = {20'd0, tries, iterations, 1'b0, snapshots};
-            INDEX_PROBE_OFFSET: ahb_hrdata = {19'd0, probe_offset};
-            INDEX_IRQ_STATUS:   ahb_hrdata = {29'd0, irq_status};
-            INDEX_IRQ_ENABLE:   ahb_hrdata = {29'd0, irq_enable};
-            INDEX_STATUS:       ahb_hrdata = {mirror_pass, 4'd0, mirror_edge, mirror_iterations, mirror_tries, 1'b0, mirror_snapshot, mirror_valid, mirror_locked, mirror_state};
-            INDEX_BEST:         ahb_hrdata = {mirror_best_score, 3'd0, mirror_best_offset};
-            INDEX_LOCK_OFFSET:  ahb_hrdata = {19'd0, mirror_lock_offset};
-            INDEX_PASS_CYCLES:  ahb_hrdata = {16'd0, mirror_pass_cycles};
-            INDEX_PROBE_DATA:   ahb_hrdata = {mirror_probe_done & probe_ready, 15'd0, mirror_probe_score};
-            default:            ahb_hrdata = 32'd0;
-        endcase
+        for (int index = 0; index < 13; index++) begin
+            read_value[index] = 32'd0;
+        end
+        read_value[INDEX_ID] = {16'h4653, candidates_field, 8'h01};
+        read_value[INDEX_CTRL] = {23'd0, command_busy, 8'd0};
+        read_value[INDEX_PASS_RANGE] = {6'd0, pass_last, 6'd0, pass_first};
+        read_value[INDEX_ACQ_CONFIG] = {20'd0, tries, iterations, 1'b0, snapshots};
+        read_value[INDEX_PROBE_OFFSET] = {19'd0, probe_offset};
+        read_value[INDEX_IRQ_STATUS] = {29'd0, irq_status};
+        read_value[INDEX_IRQ_ENABLE] = {29'd0, irq_enable};
+        read_value[INDEX_STATUS] = {mirror_pass, 4'd0, mirror_edge, mirror_iterations, mirror_tries, 1'b0, mirror_snapshot, mirror_valid, mirror_locked, mirror_state};
+        read_value[INDEX_BEST] = {mirror_best_score, 3'd0, mirror_best_offset};
+        read_value[INDEX_LOCK_OFFSET] = {19'd0, mirror_lock_offset};
+        read_value[INDEX_PASS_CYCLES] = {16'd0, mirror_pass_cycles};
+        read_value[INDEX_PROBE_DATA] = {mirror_probe_done & probe_ready, 15'd0, mirror_probe_score};
+
+        ahb_hrdata = 32'd0;
+        for (int index = 0; index < 13; index++) begin
+            ahb_hrdata = ahb_hrdata | (read_value[index] & {32{read_select[index]}});
+        end
     end
 
 endmodule

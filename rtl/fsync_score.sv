@@ -200,6 +200,7 @@ module fsync_score #(
 
     logic [255:0] read_data0;
     logic [15:0]  slot_valid;
+    logic [13:0]  word_sum [16];
     logic [255:0] new_word;
 
     function automatic logic [15:0] saturate(input logic signed [16:0] value);
@@ -212,19 +213,31 @@ module fsync_score #(
         end
     endfunction
 
+    // The word's sums and slots are registered in STATE_NEXT, so that the
+    // adders in STATE_UPDATE start from registers next to their banks.
+    always_ff @(posedge clk) begin
+        if (state == STATE_NEXT) begin
+            for (int slot = 0; slot < 16; slot++) begin
+                logic [5:0]  entry;
+                logic [13:0] sum;
+                entry = {word, 4'd0} + 6'(slot);
+                sum = 14'd0;
+                for (int index = 0; index < 3; index++) begin
+                    if (16 * index + slot < ENTRIES && word == 2'(index)) begin
+                        sum = sums[(16 * index + slot) % ENTRIES];
+                    end
+                end
+                slot_valid[slot] <= (entry >= {2'd0, expected_offset[3:0]}) && (entry <= last_entry);
+                word_sum[slot] <= sum;
+            end
+        end
+    end
+
     always_comb begin
         for (int slot = 0; slot < 16; slot++) begin
-            logic [5:0]         entry;
             logic signed [13:0] sum;
             logic signed [15:0] old_score;
-            entry = {word, 4'd0} + 6'(slot);
-            slot_valid[slot] = (entry >= {2'd0, expected_offset[3:0]}) && (entry <= last_entry);
-            sum = 14'sd0;
-            for (int index = 0; index < 3; index++) begin
-                if (16 * index + slot < ENTRIES && word == 2'(index)) begin
-                    sum = sums[(16 * index + slot) % ENTRIES];
-                end
-            end
+            sum = $signed(word_sum[slot]);
             old_score = $signed(read_data0[16*slot +: 16]);
             if (first_snapshot) begin
                 new_word[16*slot +: 16] = 16'(sum);
@@ -433,7 +446,12 @@ module fsync_score #(
 
     logic [15:0] slot_valid_held;
     logic [8:0]  address_held;
+    logic [15:0] scan_select;
     logic [15:0] scan_score;
+    logic        scan_valid;
+    logic [15:0] candidate_score;
+    logic        candidate_valid;
+    logic [12:0] candidate_offset;
 
     always_ff @(posedge clk) begin
         if (state == STATE_UPDATE) begin
@@ -442,7 +460,39 @@ module fsync_score #(
         end
     end
 
-    assign scan_score = bank_data0[16*scan_slot +: 16];
+    // One-hot slot select
+    always_ff @(posedge clk) begin
+        if (state == STATE_UPDATE) begin
+            scan_select <= 16'd1;
+        end else if (state == STATE_SCAN) begin
+            scan_select <= {scan_select[14:0], 1'b0};
+        end
+    end
+
+    always_comb begin
+        scan_score = 16'd0;
+        for (int slot = 0; slot < 16; slot++) begin
+            scan_score = scan_score | (bank_data0[16*slot +: 16] & {16{scan_select[slot]}});
+        end
+        scan_valid = (state == STATE_SCAN) && |(scan_select & slot_valid_held);
+    end
+
+    // The scan compares one cycle behind the slot select, still two cycles
+    // ahead of sweep_done.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            candidate_valid <= 1'b0;
+        end else begin
+            candidate_valid <= scan_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (scan_valid) begin
+            candidate_score <= scan_score;
+            candidate_offset <= {address_held, scan_slot};
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -451,10 +501,9 @@ module fsync_score #(
         end else if (start_delayed && last_snapshot) begin
             best_offset <= first_offset;
             best_score <= 16'h8000;
-        end else if (state == STATE_SCAN && slot_valid_held[scan_slot]
-                     && $signed(scan_score) > $signed(best_score)) begin
-            best_offset <= {address_held, scan_slot};
-            best_score <= scan_score;
+        end else if (candidate_valid && $signed(candidate_score) > $signed(best_score)) begin
+            best_offset <= candidate_offset;
+            best_score <= candidate_score;
         end
     end
 

@@ -390,14 +390,28 @@ module fsync_sweep #(
     logic [3:0]           stage4_read1;
     logic [35:0]          stage4_address0;
     logic [35:0]          stage4_address1;
+    logic [3:0]           stage4_term_free;
+    logic [3:0]           stage4_pending_free;
+    logic [3:0]           term_free_next;
+
+    // Port 1 banks that the term leaves free for a fill, registered with the
+    // term. The pending list takes all four at a pass start, where it is
+    // served only when it freezes the terms.
+    assign term_free_next = (stage3_valid && !stage3_tag[TAG_PRELOAD]) ? ~read1_next : 4'h0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage4_valid <= 1'b0;
+            stage4_term_free <= 4'h0;
+            stage4_pending_free <= 4'h0;
         end else if (sweep_start || abort) begin
             stage4_valid <= 1'b0;
+            stage4_term_free <= 4'h0;
+            stage4_pending_free <= 4'h0;
         end else if (advance) begin
             stage4_valid <= stage3_valid;
+            stage4_term_free <= term_free_next;
+            stage4_pending_free <= (stage3_valid && stage3_tag[TAG_PASS_START]) ? 4'hf : term_free_next;
         end
     end
 
@@ -467,7 +481,32 @@ module fsync_sweep #(
     logic        stall_needed;
     logic        list_parity;
 
-    assign pending_any = |pending;
+    // pending_any is a register equal to |pending, so that the freeze, which
+    // holds the whole term pipeline, starts from registers. A pick takes one
+    // word, so the list stays non-empty when it held two or more words, or
+    // one word and nothing was picked.
+    function automatic logic [1:0] count_words(input logic [63:0] words);
+        logic [15:0] column_any;
+        logic [15:0] column_multiple;
+        logic [3:0]  quarter_any;
+        logic [3:0]  quarter_multiple;
+
+        for (int column = 0; column < 16; column++) begin
+            column_any[column] = |words[4*column +: 4];
+            column_multiple[column] = at_least_two(words[4*column +: 4]);
+        end
+        for (int quarter = 0; quarter < 4; quarter++) begin
+            quarter_any[quarter] = |column_any[4*quarter +: 4];
+            quarter_multiple[quarter] = |column_multiple[4*quarter +: 4] || at_least_two(column_any[4*quarter +: 4]);
+        end
+        count_words = {|quarter_multiple || at_least_two(quarter_any), |quarter_any};
+    endfunction
+
+    function automatic logic at_least_two(input logic [3:0] bits);
+        at_least_two = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3])
+                     | (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
+    endfunction
+
     assign stall_needed = pending_any || (stalling && stage5_fill);
     assign freeze = stage4_valid && stage4_tag[TAG_PASS_START] && stall_needed;
     assign list_switch = stage4_valid && stage4_tag[TAG_PASS_START] && !stall_needed;
@@ -475,82 +514,129 @@ module fsync_sweep #(
     // A late fill stops the terms and frees every port 1. Fills picked in the
     // last cycles of a pass are written up to four cycles into the next one;
     // terms 0 to 18 of group 0 never wrap, so no head read needs them sooner.
-    logic [3:0]  free_banks;
+    // Both lists are picked from at once, and list_switch only selects the
+    // result.
+    logic [31:0] pending_rotation;
+    logic [63:0] pending_pick;
+    logic        pending_pick_valid;
+    logic [3:0]  pending_pick_column;
+    logic [1:0]  pending_pick_index;
+    logic [63:0] next_pick;
+    logic        next_pick_valid;
+    logic [3:0]  next_pick_column;
+    logic [1:0]  next_pick_index;
     logic [63:0] list;
-    logic [63:0] eligible;
-
-    always_comb begin
-        if (freeze) begin
-            free_banks = 4'hf;
-        end else if (stage4_valid && !stage4_tag[TAG_PRELOAD]) begin
-            free_banks = ~stage4_read1;
-        end else begin
-            free_banks = 4'h0;
-        end
-
-        list = list_switch ? next_pending : pending;
-        for (int column = 0; column < 16; column++) begin
-            logic [1:0] rotation;
-            rotation = list_switch ? next_rotation[2*column +: 2] : fill_table[column][4:3];
-            for (int index = 0; index < 4; index++) begin
-                eligible[4*column + index] = list[4*column + index] && free_banks[2'(rotation + 2'(index))];
-            end
-        end
-    end
-
-    // First eligible word in list order: columns ascending, words ascending.
-    logic [15:0] column_eligible;
-    logic [15:0] column_pick;
     logic [63:0] pick;
     logic        pick_valid;
     logic [3:0]  pick_column;
     logic [1:0]  pick_index;
 
-    always_comb begin
+    // First eligible word in list order: columns ascending, words ascending
+    function automatic logic [70:0] first_eligible(input logic [63:0] words, input logic [31:0] rotations,
+                                                   input logic [3:0] free_banks);
+        logic [63:0] eligible;
+        logic [15:0] column_eligible;
+        logic [3:0]  quarter_eligible;
+        logic [15:0] column_pick;
+        logic [63:0] chosen;
+        logic [3:0]  column_index;
+        logic [1:0]  word_index;
+
         for (int column = 0; column < 16; column++) begin
+            for (int index = 0; index < 4; index++) begin
+                eligible[4*column + index] = words[4*column + index]
+                                           && free_banks[2'(rotations[2*column +: 2] + 2'(index))];
+            end
             column_eligible[column] = |eligible[4*column +: 4];
         end
 
+        // Columns in four groups of four: first group, then first column
+        for (int quarter = 0; quarter < 4; quarter++) begin
+            quarter_eligible[quarter] = |column_eligible[4*quarter +: 4];
+        end
         for (int column = 0; column < 16; column++) begin
             logic earlier;
             earlier = 1'b0;
-            for (int prior = 0; prior < column; prior++) begin
+            for (int prior = 0; prior < column / 4; prior++) begin
+                earlier = earlier | quarter_eligible[prior];
+            end
+            for (int prior = 4 * (column / 4); prior < column; prior++) begin
                 earlier = earlier | column_eligible[prior];
             end
             column_pick[column] = column_eligible[column] && !earlier;
         end
 
-        pick = '0;
-        pick_column = 4'd0;
-        pick_index = 2'd0;
+        chosen = '0;
+        column_index = 4'd0;
+        word_index = 2'd0;
         for (int column = 0; column < 16; column++) begin
             logic [3:0] word;
             word = eligible[4*column +: 4];
-            pick[4*column + 0] = column_pick[column] && word[0];
-            pick[4*column + 1] = column_pick[column] && word[1] && !word[0];
-            pick[4*column + 2] = column_pick[column] && word[2] && !word[1] && !word[0];
-            pick[4*column + 3] = column_pick[column] && word[3] && !word[2] && !word[1] && !word[0];
-            pick_column = pick_column | (column_pick[column] ? 4'(column) : 4'd0);
+            chosen[4*column + 0] = column_pick[column] && word[0];
+            chosen[4*column + 1] = column_pick[column] && word[1] && !word[0];
+            chosen[4*column + 2] = column_pick[column] && word[2] && !word[1] && !word[0];
+            chosen[4*column + 3] = column_pick[column] && word[3] && !word[2] && !word[1] && !word[0];
+            column_index = column_index | (column_pick[column] ? 4'(column) : 4'd0);
+            word_index = word_index | (chosen[4*column + 1] ? 2'd1 : 2'd0)
+                                    | (chosen[4*column + 2] ? 2'd2 : 2'd0)
+                                    | (chosen[4*column + 3] ? 2'd3 : 2'd0);
         end
-        pick_valid = |column_eligible;
 
+        first_eligible = {|column_eligible, column_index, word_index, chosen};
+    endfunction
+
+    always_comb begin
         for (int column = 0; column < 16; column++) begin
-            pick_index = pick_index | (pick[4*column + 1] ? 2'd1 : 2'd0)
-                                    | (pick[4*column + 2] ? 2'd2 : 2'd0)
-                                    | (pick[4*column + 3] ? 2'd3 : 2'd0);
+            pending_rotation[2*column +: 2] = fill_table[column][4:3];
+        end
+
+        {pending_pick_valid, pending_pick_column, pending_pick_index, pending_pick} =
+            first_eligible(pending, pending_rotation, stage4_pending_free);
+        {next_pick_valid, next_pick_column, next_pick_index, next_pick} =
+            first_eligible(next_pending, next_rotation, stage4_term_free);
+
+        if (list_switch) begin
+            list = next_pending;
+            pick = next_pick;
+            pick_valid = next_pick_valid;
+            pick_column = next_pick_column;
+            pick_index = next_pick_index;
+        end else begin
+            list = pending;
+            pick = pending_pick;
+            pick_valid = pending_pick_valid;
+            pick_column = pending_pick_column;
+            pick_index = pending_pick_index;
+        end
+    end
+
+    logic [1:0] pending_count;
+    logic [1:0] next_count;
+    logic       list_left;
+
+    always_comb begin
+        pending_count = count_words(pending);
+        next_count = count_words(next_pending);
+        if (list_switch) begin
+            list_left = next_count[1] || (next_count[0] && !next_pick_valid);
+        end else begin
+            list_left = pending_count[1] || (pending_count[0] && !pending_pick_valid);
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 64'd0;
+            pending_any <= 1'b0;
             stalling <= 1'b0;
             list_parity <= 1'b0;
         end else if (sweep_start || abort) begin
             pending <= 64'd0;
+            pending_any <= 1'b0;
             stalling <= 1'b0;
         end else begin
             pending <= list & ~pick;
+            pending_any <= list_left;
             if (freeze) begin
                 stalling <= 1'b1;
             end else if (list_switch) begin

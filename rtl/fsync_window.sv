@@ -281,8 +281,8 @@ module fsync_window #(
     logic       stage3_run;
     logic       stage3_preload;
     logic       stage3_pass_end;
-    logic [1:0] stage3_first_bank;
-    logic [2:0] stage3_offset;
+    logic [1:0] stage3_first_bank [8];
+    logic [2:0] stage3_offset [8];
     logic       stage3_wrap;
     logic [4:0] stage3_wrap_width;
     logic       stage3_term_first;
@@ -353,8 +353,10 @@ module fsync_window #(
         stage2_fill_slot <= stage1_fill_slot;
         stage2_fill_parity <= stage1_fill_parity;
 
-        stage3_first_bank <= stage2_first_bank;
-        stage3_offset <= stage2_offset;
+        for (int copy = 0; copy < 8; copy++) begin
+            stage3_first_bank[copy] <= stage2_first_bank;
+            stage3_offset[copy] <= stage2_offset;
+        end
         stage3_wrap <= stage2_wrap;
         stage3_wrap_width <= stage2_wrap_width;
         stage3_term_first <= stage2_term_first;
@@ -370,13 +372,15 @@ module fsync_window #(
     // ------------------------------------------------------------------------
 
     // Words of the run in order: port 0 holds words 0..3 and port 1 words
-    // 4..7, each group starting at the bank of the first word.
+    // 4..7, each group starting at the bank of the first word. The bank and
+    // offset registers have one copy per word or per eight slots, which keeps
+    // their nets short on the way into the head buffer.
     logic [255:0] ordered_words;
 
     always_comb begin
         for (int word = 0; word < 4; word++) begin
-            ordered_words[32*word +: 32] = read_data0[32*((word + int'(stage3_first_bank)) % 4) +: 32];
-            ordered_words[128 + 32*word +: 32] = read_data1[32*((word + int'(stage3_first_bank)) % 4) +: 32];
+            ordered_words[32*word +: 32] = read_data0[32*((word + int'(stage3_first_bank[word])) % 4) +: 32];
+            ordered_words[128 + 32*word +: 32] = read_data1[32*((word + int'(stage3_first_bank[word + 4])) % 4) +: 32];
         end
     end
 
@@ -385,7 +389,7 @@ module fsync_window #(
 
     always_comb begin
         for (int slot = 0; slot < ALIGN_WIDTH; slot++) begin
-            aligned[slot] = ordered_words[4*((slot + int'(stage3_offset)) % 64) +: 4];
+            aligned[slot] = ordered_words[4*((slot + int'(stage3_offset[slot / 8])) % 64) +: 4];
         end
     end
 
@@ -497,12 +501,31 @@ module fsync_window #(
     // Head column select and wrap shift
     // ------------------------------------------------------------------------
 
+    // The column is decoded a stage early into one-hot selects, one copy for
+    // each eight slots, so that the select nets over the head buffer start
+    // from registers.
+    localparam int SELECT_COPIES = (HEAD_USED + 7) / 8;
+
+    logic [15:0]            column_select [SELECT_COPIES];
     logic [4*HEAD_USED-1:0] column_value;
+
+    always_ff @(posedge clk) begin
+        for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+            for (int column = 0; column < 16; column++) begin
+                column_select[copy][column] <= (stage1_column == 4'(column));
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (stage2_run) begin
             for (int slot = 0; slot < HEAD_USED; slot++) begin
-                column_value[4*slot +: 4] <= head[stage2_column][slot];
+                logic [3:0] value;
+                value = 4'd0;
+                for (int column = 0; column < 16; column++) begin
+                    value = value | (head[column][slot] & {4{column_select[slot / 8][column]}});
+                end
+                column_value[4*slot +: 4] <= value;
             end
         end
     end
