@@ -37,7 +37,8 @@ includes, and the table names the test or run that covers it.
      - A pass reads and writes every score word that its offsets touch,
        writing only its own slots by the byte mask.
      - Bench run scores (passes 0 to 3, two snapshots, every score probed
-       against the model) at the chosen K.
+       against the model) at the chosen K = 12, where passes 1 and 2
+       straddle two score words.
    * - DR-3
      - When K does not divide 8,176, the last pass scores offsets of 8,176
        and above. Such an offset can win, is never reached by the position
@@ -45,7 +46,8 @@ includes, and the table names the test or run that covers it.
      - High
      - Offsets of 8,176 and above are neither written nor compared. The pass
        range accepts only passes below ceil(8,176 / K).
-     - Bench run last_pass (best offset below 8,176).
+     - Bench run last_pass (best offset below 8,176). At K = 12 the last
+       pass holds eight offsets of 8,176 and above.
    * - DR-4
      - The message banks are never cleared. From an all-ones power-up state
        every bit is pushed one way and the syndrome clears at any offset. A
@@ -102,11 +104,11 @@ includes, and the table names the test or run that covers it.
      - Sign-off slack of dec_* in func at ss, the electrical check, and the
        insertion report before the clock tree.
    * - DR-10
-     - Sixteen parallel pass sums need about 240 tracks through the gap west
-       of S5, which offers about 120 usable ones.
+     - At K = 16, sixteen parallel pass sums need about 240 tracks through
+       the gap west of S5, which offers about 120 usable ones.
      - High
-     - The sums cross one 16-bit sum a cycle, with an index and a valid,
-       into a 256-bit register beside the score banks.
+     - The sums cross one sum a cycle, with an index and a valid, into a
+       buffer of K + 15 sums beside the score banks.
      - Global-route overflow at that gap.
    * - DR-11
      - A macro output may drive 27.6 fF, but the wire from W2's port 1 to
@@ -140,8 +142,8 @@ includes, and the table names the test or run that covers it.
        because the reset synchronizer still holds the slave.
      - Medium
      - The address-phase capture and ready logic are reset by hresetn
-       itself. A captured transfer is held in wait states until the
-       synchronized reset releases.
+       itself. A transfer taken at the first edge after the release is held
+       one cycle until the synchronized reset releases.
      - Bench run resets (address phase in the first cycle after hresetn).
    * - DR-15
      - A fabric reset during the configuration transfer can leave the engine

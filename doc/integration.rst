@@ -14,7 +14,13 @@ its power grid uses met4 and met5.
 
 The ports, their functions and their timing budgets are given in the
 Trondheim-FSYNC interface, section 1. The block's algorithm, clocking and
-floorplan are given in the Trondheim-FSYNC specification.
+floorplan are given in the Trondheim-FSYNC specification. The block is built
+with CANDIDATES = 12, which its ID register reports.
+
+The fabric bus sees one wait state in every write to the block and none in a
+read, as given in the Trondheim-FSYNC interface, section 4.1. ahb_hreadyout
+and ahb_hresp leave registers, so no bus input reaches them through logic
+inside the block.
 
 2 Pins
 ======
@@ -54,14 +60,14 @@ includes.
 rst_n and hresetn are active low and may be asserted at any time, without
 regard to either clock. rst_n may be released at any time, because the block
 releases it through its own synchronizer. hresetn must be released
-synchronously to hclk, as AHB-Lite requires, and reach the pin within 9 ns
-of the hclk edge, like the bus inputs. The slave's address-phase logic is
-reset by hresetn directly, so that it can take a transfer in the first cycle
-after the release, and its recovery and removal are timed against that
-budget. Each reset must stay asserted for at least the minimum length given
-in the Trondheim-FSYNC specification, section 9.3, with both clocks running.
-The block does not need the two resets together, and either may be asserted
-alone.
+synchronously to hclk, as AHB-Lite requires, and reach the pin within 9 ns of
+the hclk edge, like the bus inputs. The slave's address-phase logic is reset
+by hresetn directly, so that it can take a transfer in the first cycle after
+the release and hold it one cycle, and its recovery and removal are timed
+against that budget. Each reset must stay asserted for at least the minimum
+length given in the Trondheim-FSYNC specification, section 9.3, with both
+clocks running. The block does not need the two resets together, and either
+may be asserted alone.
 
 5 Decoder route budget
 ======================

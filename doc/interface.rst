@@ -134,9 +134,32 @@ transfers get an OKAY response and have no effect. Only 32-bit transfers
 (ahb_hsize = 2) are accepted. Registers are at word addresses in
 ahb_haddr[11:0].
 
-A taken transfer normally completes with zero wait states and an OKAY
-response, with read data in the data phase. The transfers below get an ERROR
-response and change nothing:
+A read completes with no wait state, and a write with exactly one, for the
+timing reason given in the Trondheim-FSYNC specification, section 13.2.
+ahb_hreadyout and ahb_hresp leave registers. The cycles of each transfer are
+listed below, where D1 to D3 are the hclk cycles after the edge at which the
+transfer is taken, and each entry gives ahb_hreadyout / ahb_hresp.
+
+====================================== ======= ======= ======= ===========================
+Transfer                               D1      D2      D3      Effect
+====================================== ======= ======= ======= ===========================
+IDLE or BUSY, or slave not selected    1 / 0                   None
+Read, OKAY                             1 / 0                   ahb_hrdata valid in D1
+Read, ERROR                            0 / 1   1 / 1           None
+Write, OKAY                            0 / 0   1 / 0           Register written at the
+                                                               edge that ends D2
+Write, ERROR                           0 / 0   0 / 1   1 / 1   None
+====================================== ======= ======= ======= ===========================
+
+The write data must be valid in D1. The master holds them through the wait
+state, as AHB-Lite requires, and the slave registers ahb_hwdata[25:0] with
+its verdict at the edge that ends D1. Every cause of a write ERROR is
+decided at that edge, including the address-phase ones, so an erroring
+write also takes the wait state first. A CTRL write sends its command at the
+edge that ends D2. A read whose address phase is D2 of a write returns the
+value written.
+
+The transfers below get an ERROR response and change nothing:
 
 * a transfer of another size,
 * a transfer to an address that holds no register, including one with
@@ -146,9 +169,6 @@ response and change nothing:
 * a CTRL write with more than one command bit set,
 * the writes refused while a command is in progress or the main domain is in
   reset (section 6).
-
-An ERROR response takes two cycles: ahb_hreadyout low with ahb_hresp high,
-then ahb_hreadyout high with ahb_hresp high.
 
 4.2 Status pins
 ---------------
@@ -186,20 +206,20 @@ Offset  Name          Access                  Function
 ----------
 
 The fields of every register are listed below with their reset values. NPASS
-is ceil(8,176 / K).
+is ceil(8,176 / K), 682 at K = 12.
 
 ============= ======= ================== ======== =============================================
 Register      Bits    Field              Reset    Meaning
 ============= ======= ================== ======== =============================================
 ID            31:16   DESIGN             0x4653   Constant
-ID            15:8    CANDIDATES         K        Offsets per pass
+ID            15:8    CANDIDATES         0x0C     Offsets per pass, K = 12
 ID            7:0     VERSION            0x01     Constant
 CTRL          0       START              0        Start acquisition with the configuration
 CTRL          1       STOP               0        Return to IDLE
 CTRL          2       PROBE              0        Read the score of PROBE_OFFSET
 CTRL          8       CMD_BUSY           0        Read only. A command is in transfer.
 PASS_RANGE    9:0     PASS_FIRST         0        First pass of each sweep
-PASS_RANGE    25:16   PASS_LAST          NPASS-1  Last pass of each sweep
+PASS_RANGE    25:16   PASS_LAST          681      Last pass of each sweep, NPASS - 1
 ACQ_CONFIG    2:0     SNAPSHOTS          1        Snapshots, 1 to 4
 ACQ_CONFIG    7:4     CONFIRM_ITERATIONS 8        Iterations per try, 1 to 8
 ACQ_CONFIG    11:8    CONFIRM_TRIES      2        Tries per acquisition, 1 to 15
@@ -252,7 +272,8 @@ Code  State     Activity
 ------------
 
 A write to CTRL sends a command to the main clock domain by a handshake.
-CMD_BUSY reads 1 from the write until the handshake has completed, about 9
+CMD_BUSY reads 1 from the cycle after the write's data phase until the
+handshake has completed, about 9
 hclk cycles at the nominal clocks, and the command acts in the main domain
 about 8 clk cycles after the write. START
 carries the values of PASS_RANGE and ACQ_CONFIG at the CTRL write, and PROBE
@@ -308,20 +329,24 @@ dec_fail in LOCKED                             Lock dropped, UNLOCK event, acqui
 An event and a write of 1 to its IRQ_STATUS    The bit stays set
 bit in one cycle
 CTRL write while CMD_BUSY                      ERROR response, command dropped
+CTRL write taken at the edge that ends the     ERROR response, command dropped, because CMD_BUSY is set from
+last data-phase cycle of another CTRL write    that edge on
 PASS_RANGE, ACQ_CONFIG or PROBE_OFFSET write   ERROR response, register unchanged. The configuration sent is
 while CMD_BUSY                                 the one at the CTRL write.
 CTRL write from 3 hclk cycles after rst_n      ERROR response, command dropped. No acknowledged command is
 falls until STATUS.VALID reads 1 again         ever dropped.
-CTRL write whose data phase rst_n falls in     ERROR or OKAY (order free). The reset clears whatever the command
-                                               started.
+CTRL write whose first data-phase cycle rst_n  ERROR or OKAY (order free). The reset clears whatever the command
+falls in                                       started.
+CTRL write whose second data-phase cycle       OKAY, decided in the first. The reset drops the command.
+rst_n falls in
 Register reads while rst_n alone is asserted   OKAY. Within 3 hclk cycles of rst_n falling STATUS reads STATE 0,
                                                LOCKED 0 and VALID 0, and sts_lock is low.
 Writes to registers other than CTRL while      OKAY, the register takes the value
 rst_n alone is asserted
 Any transfer while hresetn is asserted         Not taken. ahb_hreadyout is high and ahb_hresp low.
-Address phase in the first hclk cycle after    Taken. Held in wait states until the synchronized hresetn has
-hresetn rises                                  released, one wait state when hresetn rises on an hclk edge,
-                                               then completed normally.
+Address phase in the first hclk cycle after    Taken. Held one cycle until the synchronized hresetn has
+hresetn rises                                  released, so a read has one wait state and a write its usual
+                                               one. Both complete in their second data-phase cycle.
 Read in the first hclk cycle after rst_n       OKAY. STATUS reads VALID 0 until the first status copy after the
 rises                                          release.
 PROBE during a sweep                           PROBE_DATA holds the old or the new score of the offset (order

@@ -24,12 +24,13 @@ The block is one flat level on sky130hd. The main clock clk runs at 100 MHz
 and the AHB-Lite register slave runs on the asynchronous fabric clock hclk at
 50 MHz. The parameter CANDIDATES (K) is the number of offsets scored in one
 pass. It may lie between 4 and 24, and the sweep time scales as 1/K. It is
-set to come nearest 80,000 placed cells. The RTL and the first synthesis use
-K = 16, and the first placement at K = 16 holds 85,745 cells without taps.
+set to come nearest 80,000 placed cells, and the block is built with K = 12.
+The first placement at K = 16 held 84,951 cells without taps and macros, and
+the placement at K = 12 holds 78,449, beside 26,447 taps and the 15 macros.
 
 The block contains the units below, one module or more each. The cell counts
-are those of the first synthesis of the whole block at K = 16, at the slow
-corner and without the macros.
+are those of the first synthesis of the whole block, which was made at
+K = 16, at the slow corner and without the macros.
 
 ================== =================== ================================================== =======
 Unit               Module              Function                                           Cells
@@ -48,14 +49,15 @@ Confirmation       fsync_confirm       Layered normalized min-sum, message banks
                                        syndrome, edge check
 Control            fsync_control       Acquisition state machine, lock, restart              422
 Register slave     fsync_regs          AHB-Lite slave, registers, interrupt, crossings        753
-Top level          fsync               Reset synchronizers, port buffers, glue                590
-Total                                                                                     70,731
+Top level          fsync               Reset synchronizers, port buffers, glue                578
 ================== =================== ================================================== =======
 
-The window holds more than its share because the head buffer alone is
-16 x (30 + 2K) x 4 flops (3,968 at K = 16), each with a write and shift
-multiplexer. The block has 18,412 registers, and synthesis uses no cell that
-the kit update bans (section 13.5).
+The whole block came to 70,193 cells and 18,443 registers at K = 16. K = 12
+was then chosen, and the block synthesizes to 63,835 cells and 17,059
+registers. The window holds more than its share because the head buffer
+alone is 16 x (30 + 2K) x 4 flops (3,968 at K = 16 and 3,456 at K = 12), each
+with a write and shift multiplexer. Synthesis uses no cell that the kit
+update bans (section 13.5).
 
 Every kit cell that the RTL names stands behind a wrapper: fsync_sram (the
 SRAM macro), fsync_clock_gate (sky130_fd_sc_hd__sdlclkp), fsync_sync
@@ -69,9 +71,11 @@ Figure                                      Value
 Main clock (clk)                            100 MHz
 Fabric clock (hclk)                         50 MHz, asynchronous to clk
 Input rate                                  Up to 4 LLRs of 6 bits per clk cycle
-Offsets scored per pass                     K
+Offsets scored per pass (CANDIDATES, K)     12
+Check-node lanes                            32 x K, 384
 Pass length                                 1,024 clk cycles
-Passes in a full sweep                      ceil(8,176 / K), 511 at K = 16
+Passes in a full sweep                      ceil(8,176 / K), 682
+Full sweep of one snapshot                  7.0 ms
 Snapshots per acquisition                   1 to 4
 Confirmation iterations                     1 to 8 per try
 Confirmation tries                          1 to 15
@@ -172,7 +176,7 @@ in bank w mod 4 at address w div 4.
 
 Pass m scores the K offsets t0 to t0 + K - 1, with t0 = K m, for m from
 PASS_FIRST to PASS_LAST. PASS_LAST must be below NPASS = ceil(8,176 / K),
-which is 511 at K = 16. The pass fields are 10 bits wide and name passes 0
+which is 682 at K = 12. The pass fields are 10 bits wide and name passes 0
 to 1,023, so every pass of a full sweep can be named only for K of 8 and
 above (NPASS is 1,022 at K = 8 and 1,168 at K = 7). A pass visits 32 groups
 G = 0..31, where block row r = G div 16 and group g = G mod 16 holds checks
@@ -189,7 +193,8 @@ For term (r, g, b, e) the schedule forms
 * w = 511 - s, the number of check lanes before the term wraps,
 * a = t0 + 511b + s, the start of the run.
 
-The run is the 31 + K snapshot LLRs at positions a to a + 30 + K. Lane
+The run is the 31 + K snapshot LLRs (43 at K = 12) at positions a to
+a + 30 + K. The array has 32 x K lanes. Lane
 (c, k) of the array, for check lane c = 0..31 and candidate k = 0..K-1, takes
 run element c + k when c < w. Otherwise the term has wrapped around its
 circulant, and the lane takes snapshot position t0 + 511b + c - w + k, at the
@@ -217,6 +222,7 @@ cycle. The words needed for each start alignment a mod 8 are listed below.
 ===== ============================ =====================================
 K     Words n for a mod 8 = 0 to 7 Free port-1 reads a cycle
 ===== ============================ =====================================
+12    6, 6, 6, 6, 6, 6, 7, 7       2 for six alignments, 1 for two
 16    6, 6, 7, 7, 7, 7, 7, 7       2 for two alignments, 1 for six
 18    7 for every alignment        1
 24    7, 7, 8, 8, 8, 8, 8, 8       1 for two alignments, none for six
@@ -225,8 +231,8 @@ K     Words n for a mod 8 = 0 to 7 Free port-1 reads a cycle
 4.3 Head buffer
 ---------------
 
-The head buffer holds, for each block column b, H = 30 + 2K slots (62 at
-K = 16). Slot i holds snapshot position hb + i, with hb = t0 + 511b for the
+The head buffer holds, for each block column b, H = 30 + 2K slots (54 at
+K = 12). Slot i holds snapshot position hb + i, with hb = t0 + 511b for the
 current pass. The current pass uses slots 0 to 29 + K and the next pass
 slots K to 29 + 2K, so both are covered. The buffer works in three ways:
 
@@ -256,12 +262,12 @@ term stream at the pass boundary, with every port 1 free for fills, until
 the pending list is empty and the last fill has been written. That pass then
 takes more than 1,024 cycles, and PASS_CYCLES shows it.
 
-The reference model runs the fill engine over every pass of a full sweep,
-each with its full pending list, which covers every pass range start. It
-finds no late fill for any K from 4 to 24. Its figures for a few values of K
-are listed below. The slack is the number of pass cycles left after the last
-fill read is issued, and the window's read latency of 3 cycles must fit in
-it.
+The reference model runs the fill engine over every pass of a full sweep, each
+with its full pending list, which covers every pass range start. It finds no
+late fill for any K from 4 to 24. Its figures for a few values of K, the
+chosen K = 12 among them, are listed below. The slack is the number of pass
+cycles left after the last fill read is issued, and the window's read latency
+of 3 cycles must fit in it.
 
 ===== ============= ================ ================ ===============
 K     Fill reads    Cycles with a    Free port-1      Least slack
@@ -270,6 +276,7 @@ K     Fill reads    Cycles with a    Free port-1      Least slack
 ===== ============= ================ ================ ===============
 4     22            1,024            2,773            1,000
 8     30            1,024            2,283            989
+12    38            1,024            1,749            978
 16    46            1,024            1,259            967
 18    50            1,024            1,024            953
 20    54            725              725              935
@@ -283,8 +290,8 @@ A sweep that starts in cycle S presents its preload reads in cycles S + 8 to
 S + 39, and term c of pass m in cycle S + 40 + 1,024 (m - PASS_FIRST) + c
 when no fill is late. A sweep of P passes thus presents its last term in
 cycle S + 39 + 1,024 P, and it ends when the score update of its last pass is
-done (section 5.2). A full sweep at K = 16 has 511 passes and takes about
-523,300 cycles (5.23 ms). The longest pass since the last START is reported
+done (section 5.2). A full sweep at K = 12 has 682 passes and takes about
+698,440 cycles (7.0 ms). The longest pass since the last START is reported
 in PASS_CYCLES, and the testbench reports it as the figure pass_cycles,
 whose goal is 1,024.
 
@@ -304,23 +311,28 @@ byte mask set to the slots of the pass. Port 1 serves the software probe.
 ----------------
 
 The pass sums leave the array one sum a cycle, with an index and a valid,
-for a 256-bit register beside the score banks. For a pass whose last term is
-presented in cycle T, the sum of candidate k arrives in cycle T + 16 + k.
-Sixteen parallel sums would need about 240 tracks through one 60 um gap
-between macros, which offers about 120 usable ones.
+for a buffer of K + 15 sums of 14 bits beside the score banks, indexed by
+the slot of each offset in the pass's score words. For a pass whose last
+term is presented in cycle T, the sum of candidate k arrives in cycle
+T + 16 + k. Twelve parallel sums would need about 180 tracks through one
+60 um gap between macros, which offers about 120 usable ones.
 
 A pass then reads and writes every score word that its valid offsets touch,
-once each, in the order read, register, add, write. When K is not 4, 8 or 16
-that is up to three words, and the byte mask keeps the sums of the other
-passes. A word takes 2 cycles in the first snapshot, which writes without
-reading, 5 in a later snapshot, and 21 in the last snapshot, which also scans
-the word for the best offset. The update of a pass ends 36 to about 110
-cycles after its last term, well before the sums of the next pass arrive, so
-no address is read while its write is pending.
+once each, in the order read, register, add, write. These are the words
+floor(t0 / 16) to floor((t0 + K - 1) / 16), up to three for K above 17, and
+the byte mask keeps the sums of the other passes. At K = 12, t0 mod 16 is 0,
+12, 8 and 4 in turn, so passes m with m mod 4 = 1 or 2 straddle two words and
+the others touch one. A word takes 2 cycles in the first snapshot, which
+writes without reading, 5 in a later snapshot, and 21 in the last snapshot,
+which also scans the word for the best offset. The update of a pass ends 36 to
+about 110 cycles after its last term, well before the sums of the next pass
+arrive, so no address is read while its write is pending.
 
 Every snapshot after the first writes sat16(score + pass sum), which
 saturates at -32,768 and +32,767. Offsets of 8,176 and above, which the last
 pass reaches when K does not divide 8,176, are neither written nor compared.
+At K = 12 the last pass (m = 681, t0 = 8,172) holds the offsets 8,176 to
+8,183 of this kind.
 
 5.3 Number of snapshots
 -----------------------
@@ -547,9 +559,9 @@ cycle give IDLE, with one UNLOCK event if the block was locked.
 At one beat per cycle, a snapshot takes up to 2,043 cycles of waiting for
 counter 0 and 4,088 cycles of writing, and a load up to 2,043 cycles of
 waiting for the offset and 2,044 cycles of writing. The sweep takes the time
-of section 4.4 and a try that of section 6.6. At K = 16 a full sweep of one
-snapshot followed by a try that succeeds after three iterations thus takes
-at most 6,131 + 523,340 + 4,087 + 26,144 = 559,702 cycles, about 5.6 ms. Gaps
+of section 4.4 and a try that of section 6.6. At K = 12 a full sweep of one
+snapshot followed by a try that succeeds after three iterations thus takes at
+most about 6,131 + 698,440 + 4,087 + 26,144 = 734,802 cycles, or 7.3 ms. Gaps
 in dmd_valid lengthen the capture and the load by the missing beats.
 
 8 Decoder port
@@ -677,9 +689,10 @@ hresetn release
     the first hclk cycle after the release is taken. The slave's
     address-phase capture and ready logic are reset by hresetn itself, with
     recovery and removal timed, and not through the synchronizer.
-    A transfer captured before the synchronized reset has released is held
-    in wait states, with ahb_hreadyout low, until it has, and then completes
-    normally.
+    A transfer taken at the first rising hclk edge after the release waits
+    one cycle, with ahb_hreadyout low, until the synchronized reset has
+    released. A read then has one wait state and a write its usual one, and
+    both complete in their second data-phase cycle.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -836,9 +849,9 @@ Score       90 um      94.06 um   Score cells and the routing of the score words
 Top         20 um      20.20 um   Port-1 ties of row A
 =========== ========== ========== ==================================================
 
-The central channel is wider than the 250 um first planned because the
-units in it are larger than estimated (section 1). After the scan swap the
-check array takes about 0.23 mm2, the window 0.27 mm2 and confirmation
+The central channel is wider than the 250 um first planned because the units
+in it are larger than estimated (section 1). At K = 16 and after the scan swap
+the check array takes about 0.23 mm2, the window 0.27 mm2 and confirmation
 0.33 mm2, and the free slot offers about 0.31 mm2 of rows.
 
 11.3 Die size
@@ -858,16 +871,18 @@ and south. The die is derived as follows:
 * Height. The four rows of macros and the five channels of section 11.2 give
   a core of 851 rows (2,314.72 um). Margins of 10.88 um (4 rows) give
   2,336.48 um.
-* Utilization. The first placement at K = 16 holds 1,116,049 um2 of cells and
-  taps: 870,850 um2 from synthesis, 115,076 um2 added by the scan swap,
-  33,090 um2 of taps and 97,033 um2 of repair, port and scan buffers. At 56%
+* Utilization. The placement at K = 16 that sized the floorplan holds
+  1,116,049 um2 of cells and taps: 870,850 um2 from synthesis, 115,076 um2
+  added by the scan swap, 33,090 um2 of taps and 97,033 um2 of repair, port
+  and scan buffers. At 56%
   that needs 1.99 mm2 of free core. The width is fixed by the columns, so the
   central channel takes what the other channels leave, and the core outside
   the macros and halos is 1,980,824 um2 (56.3%).
 
 The die is 2,973.90 x 2,336.48 um (6.95 mm2), 1.27:1. It is squarer than the
 1.4:1 first planned, because the 56% utilization decides the height once the
-width is fixed by the four macro columns.
+width is fixed by the four macro columns. The floorplan was sized at K = 16
+and is kept at K = 12, whose placement holds fewer cells (section 1).
 
 11.4 Pins
 ---------
@@ -900,7 +915,7 @@ met5 straps of each net, so a strap carries about 1.5 mA, drawn along its
 length and fed at both ends. Its resistance end to end is
 0.0285 x 2,973.9 / 3.2 = 26.5 ohm, and its middle drops 1.5 mA x 26.5 / 8,
 about 5 mV. That leaves about 31 mV for the met4 straps, the rails and the
-vias. The flow's estimate on the first placement is 0.77% on VPWR and 0.68%
+vias. The flow's estimate on a placement at K = 16 is 0.77% on VPWR and 0.68%
 on VGND. These figures rest on the typical-only SRAM view and an assumed
 activity, and are estimates.
 
@@ -930,15 +945,16 @@ Input registers to dec_*             10 - 6.5 - 0.3, from the clk pin      3.2 n
 dec_fail to its register             10 - 6.5 - 0.3, from the clk pin      3.2 ns
 ahb_* inputs to hclk registers       20 - 9.0 - 0.3                        10.7 ns
 hclk registers to ahb_*, sts_*       20 - 9.0 - 0.3                        10.7 ns
-ahb_hwdata to ahb_hreadyout and      20 - 9.0 - 9.0 - 0.3                  1.7 ns
-ahb_hresp
 ==================================== ===================================== ===========
 
-The last path is combinational, because a write with invalid data gets an
-ERROR response in its data phase and a valid one completes with no wait
-state. Its 1.7 ns include the input and output buffers, so the value checks
-run in parallel, selected by the registered address-phase decode, with one
-gate to the port.
+No ahb_* input reaches ahb_hreadyout or ahb_hresp through logic, because a
+path from the 9 ns input to the 9 ns output would leave only 1.7 ns of the
+20 ns period. Both outputs therefore come straight from registers, and every
+write takes exactly one wait state. The value checks of the write data run
+in that wait state, and the verdict is registered at its end with the data.
+Reads take no wait state, and ahb_hrdata is one AND-OR level behind a read
+select registered in the address phase. The cycles of each transfer are
+given in the Trondheim-FSYNC interface, section 4.1.
 
 13.3 Macro reads
 ----------------
@@ -1008,7 +1024,11 @@ no head fill is late over every pass of a full sweep at the chosen K, and
 that a noise-free full-scale stream over four snapshots never saturates a
 score and gives the true offset with 28,616. It also writes the test vectors
 to tests/cases: codewords with noise at a chosen offset, and the expected
-results and decoder stream of each case.
+results and decoder stream of each case, all for the chosen K.
+
+CI runs the model's self-check and regenerates the vectors, which must equal
+those in tests/cases (make model), so a change of the model or the generator
+that is not carried into the vectors fails.
 
 14.2 Testbench
 --------------
@@ -1026,8 +1046,8 @@ workload     Sustained workload at t = 5,000, two snapshots of 16 passes with ra
              pass_cycles, the longest pass in steady state, and gives the activity
              for power.
 first_pass   Pass range 0 to 1 with t = 3 and t = 0
-last_pass    The last pass alone, best offset below 8,176, ACQ_FAIL, and the block
-             starting over by itself
+last_pass    The last pass alone, which at K = 12 holds offsets above 8,175, best
+             offset below 8,176, ACQ_FAIL, and the block starting over by itself
 gaps         Random gaps at alignments 1, 2 and 3, decoder stream compared with the
              model
 retry        A failed try on a noisy variant followed by a lock on the retry
@@ -1035,7 +1055,8 @@ iterations   A codeword that clears only in the final syndrome pass after 8
              iterations, and one weak wrong sign with one iteration
 full_scale   Noise-free full-scale stream over four snapshots, best offset t with
              score 28,616
-scores       Every score of passes 0 to 3 over two snapshots, read by PROBE
+scores       Every score of passes 0 to 3 over two snapshots, read by PROBE. At
+             K = 12 passes 1 and 2 straddle two score words.
 edge         Best offset one LLR early and one LLR late, corrected by the edge check,
              lock at t with EDGE 1
 decfail      dec_fail in IDLE, while acquiring and while locked, with START in the
@@ -1045,8 +1066,8 @@ resets       Each reset alone and both together in mid-traffic, at the minimum
              length, a reset in each cycle of a START and of a PROBE handshake, and
              an access in the first cycle after each reset
 ahb          Reset values, every register, commands, every ERROR case, writes during
-             CMD_BUSY, probes, back-to-back transfers and wait states, and transfers
-             during each reset
+             CMD_BUSY, probes, back-to-back transfers, exactly one wait state in
+             every write and none in a read, and transfers during each reset
 ============ ==========================================================================
 
 14.3 Own scripts
