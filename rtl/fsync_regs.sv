@@ -219,8 +219,10 @@ module fsync_regs #(
                 data_write_probe <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_PROBE_OFFSET);
                 data_write_irq_status <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_IRQ_STATUS);
                 data_write_irq_enable <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_IRQ_ENABLE);
+                // Read data count only in an OKAY read, so the select is the
+                // bare address decode and stays off the longer decode paths.
                 for (int index = 0; index < 13; index++) begin
-                    read_select[index] <= take & ~ahb_hwrite & ~address_bad & (address_index == 4'(index));
+                    read_select[index] <= (address_index == 4'(index));
                 end
                 if (take && (ahb_hwrite || !release_seen)) begin
                     ready_out <= 1'b0;

@@ -125,13 +125,20 @@ module fsync_score #(
     assign word_address = {1'b0, expected_offset[12:4]} + {8'd0, word};
     assign last_entry = {2'd0, expected_offset[3:0]} + 6'(CANDIDATES - 1);
 
-    // Word 511 holds only offsets >= 8176.
-    assign word_needed = ({word, 4'd0} <= last_entry) && (word_address < 10'd511);
+    // Word 511 holds only offsets >= 8176. word_needed is registered with
+    // each new word, so that STATE_NEXT decides from registers.
+    function automatic logic needed(input logic [1:0] next_word, input logic [8:0] first_word,
+                                    input logic [5:0] last);
+        logic [9:0] address;
+        address = {1'b0, first_word} + {8'd0, next_word};
+        needed = ({next_word, 4'd0} <= last) && (address < 10'd511);
+    endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
             word <= 2'd0;
+            word_needed <= 1'b0;
             scan_slot <= 4'd0;
             wait_count <= 2'd0;
             sweep_done <= 1'b0;
@@ -145,6 +152,7 @@ module fsync_score #(
                         if (rmw_start) begin
                             state <= STATE_NEXT;
                             word <= 2'd0;
+                            word_needed <= needed(2'd0, expected_offset[12:4], last_entry);
                         end
                     end
                     STATE_NEXT: begin
@@ -173,6 +181,7 @@ module fsync_score #(
                         end else begin
                             state <= STATE_NEXT;
                             word <= word + 2'd1;
+                            word_needed <= needed(word + 2'd1, expected_offset[12:4], last_entry);
                         end
                     end
                     STATE_SCAN: begin
@@ -180,6 +189,7 @@ module fsync_score #(
                         if (scan_slot == 4'd15) begin
                             state <= STATE_NEXT;
                             word <= word + 2'd1;
+                            word_needed <= needed(word + 2'd1, expected_offset[12:4], last_entry);
                         end
                     end
                     STATE_FINISH: begin
@@ -477,13 +487,25 @@ module fsync_score #(
         scan_valid = (state == STATE_SCAN) && |(scan_select & slot_valid_held);
     end
 
-    // The scan compares one cycle behind the slot select, still two cycles
-    // ahead of sweep_done.
+    // The scan compares in two steps behind the slot select, and the best is
+    // updated at the edge that raises sweep_done. Each candidate is compared
+    // with the best and with the candidate before it, whose win is not yet in
+    // the best.
+    logic        compare_valid;
+    logic [15:0] compare_score;
+    logic [12:0] compare_offset;
+    logic        above_best;
+    logic        above_previous;
+    logic        previous_won;
+    logic        win;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             candidate_valid <= 1'b0;
+            compare_valid <= 1'b0;
         end else begin
             candidate_valid <= scan_valid;
+            compare_valid <= candidate_valid;
         end
     end
 
@@ -492,18 +514,31 @@ module fsync_score #(
             candidate_score <= scan_score;
             candidate_offset <= {address_held, scan_slot};
         end
+        if (candidate_valid) begin
+            compare_score <= candidate_score;
+            compare_offset <= candidate_offset;
+            above_best <= $signed(candidate_score) > $signed(best_score);
+            above_previous <= $signed(candidate_score) > $signed(compare_score);
+        end
     end
+
+    assign win = compare_valid && (previous_won ? above_previous : above_best);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             best_offset <= 13'd0;
             best_score <= 16'h8000;
+            previous_won <= 1'b0;
         end else if (start_delayed && last_snapshot) begin
             best_offset <= first_offset;
             best_score <= 16'h8000;
-        end else if (candidate_valid && $signed(candidate_score) > $signed(best_score)) begin
-            best_offset <= candidate_offset;
-            best_score <= candidate_score;
+            previous_won <= 1'b0;
+        end else begin
+            previous_won <= win;
+            if (win) begin
+                best_offset <= compare_offset;
+                best_score <= compare_score;
+            end
         end
     end
 
