@@ -77,6 +77,8 @@ help:
 	@echo "make synth            synthesis of $(TOP) into $(NETLIST)"
 	@echo "make floorplan        floorplan, power grid, taps and scan flops"
 	@echo "make place            global placement, scan chains, detailed placement"
+	@echo "make route            clock trees, global and detailed routing, filler cells"
+	@echo "make gds              GDS of the routed design"
 	@echo "make picture          PNG of the placed design"
 	@echo "make early            sign-off constraint check on the placed DEF"
 	@echo "make layout-check     sign-off macro and supply checks on the placed DEF"
@@ -140,6 +142,25 @@ floorplan: $(PHYSICAL_DIR)/$(lastword $(FLOORPLAN_STAGES)).odb
 place: $(PHYSICAL_DIR)/$(lastword $(PLACE_STAGES)).odb
 
 PLACED_DEF := $(PHYSICAL_DIR)/$(lastword $(PLACE_STAGES)).def
+
+# Clock trees, routing and the final views, from the placed database
+ROUTE_STAGES := 8_cts 9_global_route 10_detail_route 11_finish
+ROUTE_CHAIN  := $(lastword $(PLACE_STAGES)) $(ROUTE_STAGES)
+
+$(foreach stage,$(ROUTE_STAGES), \
+  $(eval $(call stage_rule,$(stage),$(PHYSICAL_DIR)/$(call previous,$(stage),$(ROUTE_CHAIN)).odb flow/corners.tcl)))
+
+route: $(PHYSICAL_DIR)/$(lastword $(ROUTE_STAGES)).odb
+
+# KLayout streams the routed DEF and merges the cell layouts
+FINAL_GDS := $(PHYSICAL_DIR)/final.gds
+
+$(FINAL_GDS): $(PHYSICAL_DIR)/$(lastword $(ROUTE_STAGES)).odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py > $(PHYSICAL_DIR)/merge_gds.log 2>&1 \
+	  || { tail -20 $(PHYSICAL_DIR)/merge_gds.log; exit 1; }
+	tail -1 $(PHYSICAL_DIR)/merge_gds.log
+
+gds: $(FINAL_GDS)
 
 # OpenROAD draws the picture, with no display
 picture: $(PLACED_DEF)

@@ -42,6 +42,13 @@ set sram_lef       [file join $views_dir $sram_master.lef]
 set sram_lib       [file join $views_dir ${sram_master}_TT_1p8V_25C.lib]
 set slow_libs      [list [file join $cell_lib_dir sky130_fd_sc_hd__ss_100C_1v60.lib] $sram_lib]
 set typical_libs   [list [file join $cell_lib_dir sky130_fd_sc_hd__tt_025C_1v80.lib] $sram_lib]
+set fast_libs      [list [file join $cell_lib_dir sky130_fd_sc_hd__ff_n40C_1v95.lib] $sram_lib]
+
+# Corners from the clock tree on: Liberty and wire RC rules of each. The wire
+# values come from the kit's extraction rules, which sign-off extracts with.
+set corner_views   {slow slow_libs fast fast_libs}
+set corner_rules   {slow max fast min}
+set rc_rules_file  [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.%s.calibre]
 
 # Cells barred from synthesis and layout alike (the Makefile exports the list)
 set dont_use_cells [setting_from_env DONT_USE_CELLS {
@@ -71,8 +78,12 @@ set column_pitch   743.36
 
 # Channels south to north, macro edge to macro edge (core edge at the ends).
 # Each height is rounded up so that the macro row above lands on the grid below.
+# The north channel has one route cell more (52.66 um): with 45.76 um the
+# global route overflowed there, where gaps 0 and 1 open into it, even with no
+# capacity held back. The central channel is sized for 56% utilization at
+# CANDIDATES = 12.
 set channel_names   {south central north score top}
-set channel_heights {40.0  440.0   40.0  90.0  20.0}
+set channel_heights {40.0  405.0   47.0  90.0  20.0}
 
 # Macro rows south to north: orientation, then one instance a column
 # ("-" is a free slot). The free slot takes column 2 and M2 column 3: with the
@@ -184,10 +195,80 @@ set route_layer_adjustment 0.2
 set place_density          0.60
 set channel_density_limit  0.60
 
-# Draw of the placer. Over five draws on one netlist, trial routes overflowed
-# by 13k to 35k tracks and the slot reached 59 to 61%; this draw kept every
-# channel under the limit with the least overflow and the best slack.
-set place_seed             2
+# Draw of the placer. After the clock tree the global route overflows on
+# most draws, by up to 4,600 tracks, at the mouths of the column gaps in the
+# north and south channels (gap 1 above all). Of draws 1 to 34, this one
+# alone kept every channel under the density limit and routed with no
+# overflow. The margin is thin, so the draw must be chosen again for a new
+# netlist.
+set place_seed             26
 
 # conb_1 beside some cells breaks npc.2: one free site each side
 set tie_padding_sites 1
+
+# -----------------------------------------------------------------------------
+#  Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_port         clk
+
+# Skew bound in ns, the tree's own and a reserve for routing. Sign-off holds
+# the registers on port paths within 0.3 ns of the mean. The tree builder
+# picks its buffers and inverters from the cells not barred; lists of
+# buffers alone made the tree 0.7 to 2.3 ns deeper at the slow corner.
+set clock_max_skew     0.25
+
+# Decoder port registers (sign-off's names), on their own early branch
+set decoder_registers  {u_capture.dec_valid* u_capture.dec_llr* u_capture.dec_start*
+                        u_capture.decoder_fail*}
+set decoder_buffer     sky130_fd_sc_hd__clkbuf_16
+
+# Most insertion at the branch's registers, slow corner, in ns
+set decoder_insertion  2.0
+
+# A decoder register farther than this from the east core edge is moved
+# beside the east pins, so that one short branch serves them all
+set decoder_reach      200.0
+
+# -----------------------------------------------------------------------------
+#  Timing repair
+# -----------------------------------------------------------------------------
+
+# Margins in ns
+set setup_margin       0.0
+set hold_margin        0.1
+
+# -----------------------------------------------------------------------------
+#  Routing
+# -----------------------------------------------------------------------------
+
+# Clock trunks may take every signal layer once routed. Held to met3 and met4
+# they crowd the horizontal met3 tracks where the north channel meets the
+# column gaps: on three draws the overflow there fell by 12 to 100 %.
+set route_clock_layers met1-met4
+
+# Capacity kept back for the detailed router, by layer. None is needed: from
+# a global route with none held back, the detailed router ended with no
+# violation in about three minutes, where the stock 0.2 overflows by 12k.
+set route_adjustments  {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+
+# The gap west of S5, between these two macros, where the pass sums once
+# crossed (Trondheim-FSYNC design review, DR-10)
+set score_gap_macros   {u_score/u_bank4/u_macro u_score/u_bank5/u_macro}
+
+set antenna_diode      sky130_fd_sc_hd__diode_2
+set antenna_margin     30
+set antenna_rounds     3
+
+# -----------------------------------------------------------------------------
+#  Finish
+# -----------------------------------------------------------------------------
+
+# Filler cells, and the layouts that the GDS merge takes
+set filler_cells       {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
+                        sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set final_name         final
+
+set klayout_tech       [file join $platform_dir sky130hd.lyt]
+set cell_gds           [file join $platform_dir gds sky130_fd_sc_hd.gds]
+set sram_gds           [file join $::env(PDK_ROOT) sky130A libs.ref sky130_sram_macros gds $sram_master.gds]

@@ -1,0 +1,167 @@
+# =============================================================================
+#  8_cts.tcl : clock trees, decoder branch, timing repair
+# =============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+open_corner_stage 7_detail_place
+read_constraints
+set_corner_rc
+pad_tie_cells
+
+set clock_report [file join $results_dir 8_cts_clock.rpt]
+set report [open $clock_report w]
+
+# -----------------------------------------------------------------------------
+#  Decoder port registers
+# -----------------------------------------------------------------------------
+
+set decoder_insts {}
+foreach pattern $decoder_registers {
+  set found 0
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend decoder_insts $inst
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "no decoder register matches $pattern"
+  }
+}
+
+# Registers beside the east pins, and their centre
+set core [[block] getCoreArea]
+set near {}
+set far {}
+foreach inst $decoder_insts {
+  lassign [$inst getLocation] x y
+  if {[microns [expr {[$core xMax] - $x}]] <= $decoder_reach} {
+    lappend near [list $x $y]
+  } else {
+    lappend far $inst
+  }
+}
+if {![llength $near]} {
+  error "no decoder register lies within $decoder_reach um of the east core edge"
+}
+set centre_x [expr {round([tcl::mathop::+ {*}[lmap point $near {lindex $point 0}]] / double([llength $near]))}]
+set centre_y [expr {round([tcl::mathop::+ {*}[lmap point $near {lindex $point 1}]] / double([llength $near]))}]
+
+foreach inst $far {
+  lassign [$inst getLocation] x y
+  puts $report [format "moved   %-40s from (%.1f, %.1f) to the east registers" \
+    [$inst getName] [microns $x] [microns $y]]
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# Off the main clock while the trees are built
+set decoder_net [odb::dbNet_create [block] decoder_clock]
+$decoder_net setSigType CLOCK
+foreach inst $decoder_insts {
+  set pin [$inst findITerm CLK]
+  $pin disconnect
+  $pin connect $decoder_net
+}
+
+# -----------------------------------------------------------------------------
+#  Trees
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_max_skew
+
+# -----------------------------------------------------------------------------
+#  Decoder branch
+# -----------------------------------------------------------------------------
+
+# One buffer at the clock pin and one among the registers; the wire between
+# them is all the branch adds to the port.
+set port_net [[[block] findBTerm $clock_port] getNet]
+set pin_box [[[block] findBTerm $clock_port] getBBox]
+set buffer_master [[ord::get_db] findMaster $decoder_buffer]
+set trunk_net [odb::dbNet_create [block] decoder_clock_trunk]
+$trunk_net setSigType CLOCK
+
+set root [odb::dbInst_create [block] $buffer_master decoder_clock_root]
+[$root findITerm A] connect $port_net
+[$root findITerm X] connect $trunk_net
+set root_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+set root_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+
+set leaf [odb::dbInst_create [block] $buffer_master decoder_clock_leaf]
+[$leaf findITerm A] connect $trunk_net
+[$leaf findITerm X] connect $decoder_net
+$leaf setLocation $centre_x $centre_y
+$leaf setPlacementStatus PLACED
+global_connect
+detailed_placement
+
+set_dont_touch [get_cells {decoder_clock_root decoder_clock_leaf}]
+set_dont_touch [get_nets {decoder_clock_trunk decoder_clock}]
+
+# -----------------------------------------------------------------------------
+#  Constraints behind the tree
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers from now on
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+#  Insertion
+# -----------------------------------------------------------------------------
+
+set decoder_clock_pins [decoder_clock_pins]
+
+report_insertion $report "After the trees"
+close $report
+report_clock_skew -digits 3 >> $clock_report
+foreach clock {clk hclk} {
+  report_clock_latency -clock $clock -digits 3 >> $clock_report
+}
+set report [open $clock_report a]
+
+# The branch must stay under the budget of the decoder outputs at the slow corner
+set latest [tcl::mathfunc::max {*}[lmap pin $decoder_clock_pins {get_property $pin arrival_max_rise}]]
+puts $report [format "\ndecoder branch: latest late arrival %.3f ns, limit %.1f ns" $latest $decoder_insertion]
+close $report
+if {$latest > $decoder_insertion} {
+  error "decoder registers are clocked at $latest ns, over $decoder_insertion ns"
+}
+
+# -----------------------------------------------------------------------------
+#  Timing repair
+# -----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+#  Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report [open $clock_report a]
+report_insertion $report "After repair"
+close $report
+
+set report [file join $results_dir 8_cts_timing.rpt]
+file delete $report
+report_scene_slack $report
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end >> $report
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end >> $report
+report_checks -path_delay max -sort_by_slack -group_path_count 2 \
+  -fields {slew capacitance fanout} -digits 3 >> $report
+report_design_area >> $report
+
+save_stage 8_cts
