@@ -283,8 +283,8 @@ is in transfer, and the engine keeps the configuration of the last START.
 START is accepted in every state. It drops lock, with an UNLOCK event if the
 block was locked, and starts acquisition at snapshot 0. STOP returns the
 block to IDLE from every state, with an UNLOCK event if it was locked. PROBE
-clears PROBE_DATA.DONE at the write, reads the score of PROBE_OFFSET through
-port 1 of the score banks, and sets DONE when the score has arrived. It is
+clears PROBE_DATA.DONE at the write, reads the score of PROBE_OFFSET from
+the score banks, and sets DONE when the score has arrived. It is
 accepted in every state.
 
 6.2 Status

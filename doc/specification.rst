@@ -305,7 +305,8 @@ Each offset has one signed 16-bit score. Score word a (0..510) holds the 16
 scores of offsets 16a to 16a + 15. Offset t is in slot q = t mod 16 of word
 t div 16, in score bank q div 2 (all 8 banks at address a), in bits 15:0 for
 even q and 31:16 for odd q. The read-modify-write uses port 0 only, with the
-byte mask set to the slots of the pass. Port 1 serves the software probe.
+byte mask set to the slots of the pass. The software probe also reads on
+port 0, between sequences, and port 1 of the score banks is unused.
 
 5.2 Accumulation
 ----------------
@@ -357,9 +358,11 @@ strictly greater. A tie therefore goes to the lower offset.
 5.5 Score probe
 ---------------
 
-Software can read the score of any offset through port 1 of the score banks,
-in every state. The score unit returns it 4 clk cycles after the request, or
-5 when it issues a score write in the cycle of the request. One probe is
+Software can read the score of any offset in every state. The probe reads on
+port 0 of the score banks while the read-modify-write sequence is idle, so it
+never meets a score read or write. The score unit returns the score 4 clk
+cycles after the request when the sequence is idle, else 4 cycles after the
+sequence ends, which is at most 64 cycles after it starts. One probe is
 served at a time, and a new request before the result replaces the pending
 one. During a sweep the value is the score before or after the current pass
 (order free).
@@ -757,7 +760,7 @@ Group     Instances                      Content                        Ports
 Window    u_window/u_bank0..3 (W0..W3)   Snapshot words (section 3.2),  Capture writes port 0. The sweep reads
                                          or posteriors in confirmation  both ports. Confirmation reads both ports
                                                                         and writes port 0.
-Scores    u_score/u_bank0..7 (S0..S7)    Score words (section 5.1)      Port 0 read-modify-write, port 1 probe
+Scores    u_score/u_bank0..7 (S0..S7)    Score words (section 5.1)      Port 0 read-modify-write and probe
 Messages  u_confirm/u_bank0..2 (M0..M2)  Check messages (section 6.2)   Both ports read, port 0 writes
 ========= ============================== ============================== ==========================================
 

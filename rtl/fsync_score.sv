@@ -266,10 +266,7 @@ module fsync_score #(
     logic [31:0]  bank_mask0;
     logic [8:0]   bank_address0;
     logic [255:0] bank_data0;
-    logic [7:0]   bank_select1_n;
-    logic [8:0]   bank_address1;
     logic [255:0] bank_read0;
-    logic [255:0] bank_read1;
     logic [7:0]   bank_used;
     logic         probe_issue;
     logic [12:0]  probe_target;
@@ -284,7 +281,6 @@ module fsync_score #(
         if (!rst_n) begin
             bank_select0_n <= 8'hff;
             bank_write0_n <= 8'hff;
-            bank_select1_n <= 8'hff;
         end else begin
             bank_select0_n <= 8'hff;
             bank_write0_n <= 8'hff;
@@ -294,9 +290,8 @@ module fsync_score #(
                 bank_select0_n <= ~bank_used;
                 bank_write0_n <= ~bank_used;
             end
-            bank_select1_n <= 8'hff;
             if (probe_issue) begin
-                bank_select1_n[probe_target[3:1]] <= 1'b0;
+                bank_select0_n[probe_target[3:1]] <= 1'b0;
             end
         end
     end
@@ -304,15 +299,14 @@ module fsync_score #(
     always_ff @(posedge clk) begin
         if (state == STATE_READ || state == STATE_UPDATE) begin
             bank_address0 <= word_address[8:0];
+        end else if (probe_issue) begin
+            bank_address0 <= probe_target[12:4];
         end
         if (state == STATE_UPDATE) begin
             bank_data0 <= new_word;
             for (int slot = 0; slot < 16; slot++) begin
                 bank_mask0[2*slot +: 2] <= {2{slot_valid[slot]}};
             end
-        end
-        if (probe_issue) begin
-            bank_address1 <= probe_target[12:4];
         end
     end
 
@@ -324,9 +318,9 @@ module fsync_score #(
         .address0  (bank_address0),
         .data0     (bank_data0[31:0]),
         .read0     (bank_read0[31:0]),
-        .select1_n (bank_select1_n[0]),
-        .address1  (bank_address1),
-        .read1     (bank_read1[31:0])
+        .select1_n (1'b1),
+        .address1  (9'd0),
+        .read1     ()
     );
 
     fsync_sram u_bank1 (
@@ -337,9 +331,9 @@ module fsync_score #(
         .address0  (bank_address0),
         .data0     (bank_data0[63:32]),
         .read0     (bank_read0[63:32]),
-        .select1_n (bank_select1_n[1]),
-        .address1  (bank_address1),
-        .read1     (bank_read1[63:32])
+        .select1_n (1'b1),
+        .address1  (9'd0),
+        .read1     ()
     );
 
     fsync_sram u_bank2 (
@@ -350,9 +344,9 @@ module fsync_score #(
         .address0  (bank_address0),
         .data0     (bank_data0[95:64]),
         .read0     (bank_read0[95:64]),
-        .select1_n (bank_select1_n[2]),
-        .address1  (bank_address1),
-        .read1     (bank_read1[95:64])
+        .select1_n (1'b1),
+        .address1  (9'd0),
+        .read1     ()
     );
 
     fsync_sram u_bank3 (
@@ -363,9 +357,9 @@ module fsync_score #(
         .address0  (bank_address0),
         .data0     (bank_data0[127:96]),
         .read0     (bank_read0[127:96]),
-        .select1_n (bank_select1_n[3]),
-        .address1  (bank_address1),
-        .read1     (bank_read1[127:96])
+        .select1_n (1'b1),
+        .address1  (9'd0),
+        .read1     ()
     );
 
     fsync_sram u_bank4 (
@@ -376,9 +370,9 @@ module fsync_score #(
         .address0  (bank_address0),
         .data0     (bank_data0[159:128]),
         .read0     (bank_read0[159:128]),
-        .select1_n (bank_select1_n[4]),
-        .address1  (bank_address1),
-        .read1     (bank_read1[159:128])
+        .select1_n (1'b1),
+        .address1  (9'd0),
+        .read1     ()
     );
 
     fsync_sram u_bank5 (
@@ -389,9 +383,9 @@ module fsync_score #(
         .address0  (bank_address0),
         .data0     (bank_data0[191:160]),
         .read0     (bank_read0[191:160]),
-        .select1_n (bank_select1_n[5]),
-        .address1  (bank_address1),
-        .read1     (bank_read1[191:160])
+        .select1_n (1'b1),
+        .address1  (9'd0),
+        .read1     ()
     );
 
     fsync_sram u_bank6 (
@@ -402,9 +396,9 @@ module fsync_score #(
         .address0  (bank_address0),
         .data0     (bank_data0[223:192]),
         .read0     (bank_read0[223:192]),
-        .select1_n (bank_select1_n[6]),
-        .address1  (bank_address1),
-        .read1     (bank_read1[223:192])
+        .select1_n (1'b1),
+        .address1  (9'd0),
+        .read1     ()
     );
 
     fsync_sram u_bank7 (
@@ -415,9 +409,9 @@ module fsync_score #(
         .address0  (bank_address0),
         .data0     (bank_data0[255:224]),
         .read0     (bank_read0[255:224]),
-        .select1_n (bank_select1_n[7]),
-        .address1  (bank_address1),
-        .read1     (bank_read1[255:224])
+        .select1_n (1'b1),
+        .address1  (9'd0),
+        .read1     ()
     );
 
     // ------------------------------------------------------------------------
@@ -425,16 +419,12 @@ module fsync_score #(
     // ------------------------------------------------------------------------
 
     logic [7:0]   return0;
-    logic [7:0]   return1;
-    logic [255:0] read_data1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             return0 <= 8'd0;
-            return1 <= 8'd0;
         end else begin
             return0 <= ~bank_select0_n & bank_write0_n;
-            return1 <= ~bank_select1_n;
         end
     end
 
@@ -443,9 +433,6 @@ module fsync_score #(
         for (int bank = 0; bank < 8; bank++) begin
             if (return0[bank]) begin
                 read_data0[32*bank +: 32] <= bank_read0[32*bank +: 32];
-            end
-            if (return1[bank]) begin
-                read_data1[32*bank +: 32] <= bank_read1[32*bank +: 32];
             end
         end
     end
@@ -543,11 +530,14 @@ module fsync_score #(
     end
 
     // ------------------------------------------------------------------------
-    // Probe on port 1
+    // Probe
     // ------------------------------------------------------------------------
 
-    // A probe waits one cycle when a score write is issued, so that port 1
-    // never reads the address that port 0 writes at the same edge.
+    // A probe reads on port 0 while the sequence is idle, so it never meets
+    // a score read or write. Its word reaches the read registers two cycles
+    // later, before any read of a sequence started in the same cycle. Port 1
+    // of the score banks stays unused: its outputs face channels that have
+    // no room for the read registers.
     logic        probe_pending;
     logic [12:0] probe_pending_offset;
     logic        probe_flight1;
@@ -558,7 +548,7 @@ module fsync_score #(
     logic [3:0]  probe_slot3;
 
     assign probe_target = probe_request ? probe_offset : probe_pending_offset;
-    assign probe_issue = (probe_request || probe_pending) && (state != STATE_UPDATE);
+    assign probe_issue = (probe_request || probe_pending) && (state == STATE_IDLE);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -581,7 +571,7 @@ module fsync_score #(
             probe_flight3 <= probe_flight2;
             probe_done <= probe_flight3;
             if (probe_flight3) begin
-                probe_score <= read_data1[16*probe_slot3 +: 16];
+                probe_score <= read_data0[16*probe_slot3 +: 16];
             end
         end
     end
