@@ -56,7 +56,11 @@ read_rtl -top fsync {*}$sources
 
 read_sdc -read_dir /opt/signoff constraints/fsync_func.sdc
 
-synthesize
+# The inner stages guide eqcheck (tools/equiv.sh) and leave the netlist as it
+# is. Old stages go first, so that none of another run stays behind.
+set stages [file join $folder stages]
+file delete -force $stages
+synthesize -stages $stages
 
 # -----------------------------------------------------------------------------
 # Results
