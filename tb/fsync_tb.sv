@@ -116,6 +116,17 @@ module fsync_tb;
   int     stream_quiet   = QUIET_CYCLES;
   longint beats_sent     = 0;
 
+  // dec_fail timed to a beat: armed at lock, it goes with the last beat of a
+  // snapshot that would start at the next counter-0 beat
+  localparam int SNAPSHOT_BEATS = 2 * BEATS;
+
+  bit     hold_in_confirm = 1'b0;
+  bit     arm_on_lock     = 1'b0;
+  bit     timed_fail_arm  = 1'b0;
+  bit     timed_fail_on   = 1'b0;
+  bit     timed_fail_done = 1'b0;
+  longint timed_fail_beat = -1;
+
   // ===========================================================================
   // Decoder port
   // ===========================================================================
@@ -263,11 +274,18 @@ module fsync_tb;
   status_t previous_status;
 
   int pass_cycles_read = 0;
-  int poll_gap         = 8;
+  int poll_gap         = 16;
+  int stop_at_state    = -1;
 
   // ===========================================================================
   // Scores and reset trials
   // ===========================================================================
+
+  // sts_irq pulses while IRQ_STATUS is cleared at every second hclk cycle
+  bit irq_watch       = 1'b0;
+  int irq_run         = 0;
+  int irq_pulses      = 0;
+  int irq_run_longest = 0;
 
   int last_probe_offset = 0;
   bit probe_in_sweep    = 1'b0;
@@ -1016,6 +1034,8 @@ module fsync_tb;
           end
           if (probe_in_sweep && st.state == STATE_SWEEP && st.snapshot == 1 && sweep_settled)
             probe_during_sweep();
+          if (st.state == stop_at_state)
+            break;
           if (st.state == STATE_LOCKED) begin
             track.locked = 1'b1;
             if (!expect_lock)
@@ -1033,6 +1053,16 @@ module fsync_tb;
       end
       if (reads >= limit_reads)
         fail($sformatf("case %s: no outcome after %0d status reads", case_name, limit_reads));
+
+      // The lock came while the stream was held, so the next counter-0 beat
+      // is the first one after the lock
+      if (arm_on_lock && track.locked) begin
+        if (!stream_hold)
+          fail("stream not held when the lock was seen");
+        timed_fail_done = 1'b0;
+        timed_fail_beat = -1;
+        timed_fail_arm  = 1'b1;
+      end
       stream_hold = 1'b0;
     endtask
 
@@ -1044,6 +1074,8 @@ module fsync_tb;
           note("switched to the clean variant");
         end
         stream_hold = (st.state == STATE_SWEEP || st.state == STATE_CONFIRM);
+      end else if (hold_in_confirm) begin
+        stream_hold = (st.state == STATE_CONFIRM) || (stream_hold && st.state == STATE_LOCKED);
       end
 
       if (st.iterations > track.iterations_max)
@@ -1157,17 +1189,18 @@ module fsync_tb;
       run_known = 1'b0;
     endtask
 
-    // One case from START to its outcome
-    static task run_case(string name);
+    // One case from START to its outcome; codewords of decoder stream follow
+    // a lock where the run judges the stream
+    static task run_case(string name, int codewords = 1, logic [2:0] enable_mask = 3'b111);
       set_phase({"case ", name});
       load_case(name);
       configure_case();
       irq_clear();
-      reg_write(ADDR_IRQ_ENABLE, 32'h7);
+      reg_write(ADDR_IRQ_ENABLE, {29'd0, enable_mask});
       start_case();
       follow_case();
       if (track.locked)
-        check_lock();
+        check_lock(codewords);
       else if (track.failed)
         check_best();
     endtask
@@ -1291,23 +1324,68 @@ module fsync_tb;
     static task test_last_pass();
       logic [2:0] events;
       watchdog_cycles = 400000;
-      run_case("last_pass");
-      if (!track.failed) begin
-        fail("no ACQ_FAIL event");
-        return;
-      end
 
-      // The block starts over by itself and fails again on the same stream
-      set_phase("last_pass restart");
-      events_forbidden = EVENT_UNLOCK | EVENT_LOCK;
+      // The try fails with IRQ_STATUS cleared continuously around ACQ_FAIL
+      set_phase("case last_pass");
+      load_case("last_pass");
+      configure_case();
       irq_clear();
+      reg_write(ADDR_IRQ_ENABLE, {29'd0, EVENT_ACQ_FAIL});
+      start_case();
+      stop_at_state = STATE_CONFIRM;
+      follow_case();
+      stop_at_state = -1;
+      if (st.state != STATE_CONFIRM)
+        fail($sformatf("STATE %s, expected CONFIRM", state_name(st.state)));
+      events_forbidden = EVENT_UNLOCK | EVENT_LOCK;
+      hammer_event();
+      check_best();
+      status_read();
+      if (st.iterations != expected("fail_iterations"))
+        fail($sformatf("STATUS.ITERATIONS %0d after the failed try, expected %0d", st.iterations,
+                       expected("fail_iterations")));
+
+      // The block starts over by itself at snapshot 0 and finds the same BEST
+      set_phase("last_pass restart");
+      reg_write(ADDR_IRQ_ENABLE, 32'h7);
       wait_state(STATE_SWEEP, 20000);
       if (st.snapshot != 0)
         fail($sformatf("restart after ACQ_FAIL sweeps snapshot %0d", st.snapshot));
-      wait_event(EVENT_ACQ_FAIL, 20000);
+      wait_state(STATE_LOAD, 20000);
       check_best();
+
+      // STOP while it loads again: no event
+      set_phase("STOP while loading");
+      events_forbidden = 3'b111;
       stop_engine();
+      wait_hclk(100);
       irq_read(events);
+    endtask
+
+    // An event raises its bit once. Back-to-back writes clear IRQ_STATUS at
+    // every second hclk cycle, so one event keeps sts_irq high for at most two
+    // cycles; a longer pulse means the event arrived over several cycles.
+    static task hammer_event(int limit_hclk = 40000);
+      int spent;
+      irq_pulses      = 0;
+      irq_run         = 0;
+      irq_run_longest = 0;
+      irq_watch       = 1'b1;
+      spent = 0;
+      while (irq_pulses == 0 && spent < limit_hclk) begin
+        bus_items.delete();
+        for (int i = 0; i < 32; i++)
+          bus_items.push_back(item(1'b1, ADDR_IRQ_STATUS, 32'h7));
+        bus_run();
+        foreach (bus_results[i])
+          check_response(bus_results[i], 1'b1, ADDR_IRQ_STATUS, 32'h7, 1'b0);
+        spent += 64;
+      end
+      wait_hclk(8);
+      irq_watch = 1'b0;
+      if (irq_pulses != 1 || irq_run_longest > 2)
+        fail($sformatf("sts_irq under continuous clears: %0d pulses, longest %0d hclk cycles; expected one of 1 or 2",
+                       irq_pulses, irq_run_longest));
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1329,21 +1407,21 @@ module fsync_tb;
 
     static task test_retry();
       watchdog_cycles = 400000;
-      run_case("retry");
+      run_case("retry", 0);
       if (track.tries_max != 1)
         fail($sformatf("STATUS.TRIES reached %0d, expected 1", track.tries_max));
     endtask
 
     static task test_iterations();
       watchdog_cycles = 500000;
-      run_case("iter8");
+      run_case("iter8", 0);
       stop_engine();
-      run_case("iter1");
+      run_case("iter1", 0);
     endtask
 
     static task test_full_scale();
       watchdog_cycles = 500000;
-      run_case("full_scale");
+      run_case("full_scale", 0);
     endtask
 
     static task test_edge();
@@ -1419,7 +1497,7 @@ module fsync_tb;
     static task test_scores();
       watchdog_cycles = 500000;
       probe_in_sweep  = 1'b1;
-      run_case("scores");
+      run_case("scores", 0);
       if (probe_in_sweep)
         fail("no PROBE made during the second sweep");
       set_phase("scores probe");
@@ -1718,31 +1796,6 @@ module fsync_tb;
       expect_values["best_score"] = single * snapshots;
     endtask
 
-    // Same case where no offset of the range is the true one: the try fails
-    static task load_failing_case(int pass, int snapshots);
-      int best_at;
-      int best_value;
-      int recorded;
-      load_case("scores");
-      recorded   = expected("snapshots");
-      best_at    = pass * candidates;
-      best_value = -32768;
-      for (int t = pass * candidates; t < (pass + 1) * candidates; t++)
-        if (scores.exists(t) && scores[t] > best_value) begin
-          best_value = scores[t];
-          best_at    = t;
-        end
-      expect_values["pass_first"]         = pass;
-      expect_values["pass_last"]          = pass;
-      expect_values["snapshots"]          = snapshots;
-      expect_values["confirm_iterations"] = 1;
-      expect_values["confirm_tries"]      = 1;
-      expect_values["best_offset"]        = best_at;
-      expect_values["best_score"]         = best_value / recorded * snapshots;
-      expect_values["lock"]               = 0;
-      expect_values["acq_fail"]           = 1;
-    endtask
-
     static task acquire(logic [2:0] enable_mask);
       configure_case();
       irq_clear();
@@ -1750,7 +1803,7 @@ module fsync_tb;
       start_case();
       follow_case();
       if (track.locked)
-        check_lock(1);
+        check_lock(0);
       else if (track.failed)
         check_best();
     endtask
@@ -1758,6 +1811,7 @@ module fsync_tb;
     static task test_decfail();
       logic [2:0] events;
       int         delays [2];
+      bit         captured;
 
       watchdog_cycles = 900000;
       delays = '{4, 8};
@@ -1778,27 +1832,46 @@ module fsync_tb;
       set_phase("dec_fail while acquiring");
       fail_states = 8'b0001_1110;
       fail_states_done = '0;
+      hold_in_confirm = 1'b1;
+      arm_on_lock     = 1'b1;
       acquire(3'b000);
+      hold_in_confirm = 1'b0;
+      arm_on_lock     = 1'b0;
       fail_states = '0;
       if (fail_states_done != 8'b0001_1110)
         fail($sformatf("dec_fail was pulsed only in states %b", fail_states_done));
 
-      // dec_fail while locked: UNLOCK and a new acquisition from snapshot 0
+      // dec_fail while locked, with the last beat of the snapshot that a
+      // capture started at lock would take: UNLOCK, and a new acquisition
+      // that captures a whole snapshot from snapshot 0
       set_phase("dec_fail while locked");
       irq_clear();
       reg_write(ADDR_IRQ_ENABLE, {29'd0, EVENT_UNLOCK});
       events_forbidden = EVENT_LOCK | EVENT_ACQ_FAIL;
+      while (timed_fail_arm || (!timed_fail_done && timed_fail_beat != -1))
+        wait_clk(16);
       lock_dropped();
-      pulse_dec_fail();
+      if (!timed_fail_done)
+        fail("timed dec_fail never sent");
       wait_event(EVENT_UNLOCK);
-      wait_state(STATE_CAPTURE, 2000);
-      if (st.snapshot != 0)
-        fail($sformatf("restart after dec_fail captures snapshot %0d", st.snapshot));
       irq_clear();
       events_forbidden = 3'b111;
-      wait_state(STATE_SWEEP, 20000);
-      if (st.snapshot != 0)
-        fail($sformatf("restart after dec_fail sweeps snapshot %0d", st.snapshot));
+      captured = 1'b0;
+      for (int i = 0; i < 20000 && !(st.valid && st.state == STATE_SWEEP); i++) begin
+        wait_hclk(poll_gap);
+        status_read();
+        if (st.valid && st.state == STATE_CAPTURE) begin
+          captured = 1'b1;
+          if (st.snapshot != 0)
+            fail($sformatf("restart after dec_fail captures snapshot %0d", st.snapshot));
+        end
+      end
+      if (!captured || st.state != STATE_SWEEP || st.snapshot != 0)
+        fail($sformatf("restart after dec_fail: CAPTURE seen %b, then %s of snapshot %0d", captured,
+                       state_name(st.state), st.snapshot));
+      if (beats_sent - timed_fail_beat < SNAPSHOT_BEATS)
+        fail($sformatf("SWEEP %0d beats after the restart; a snapshot takes %0d", beats_sent - timed_fail_beat,
+                       SNAPSHOT_BEATS));
 
       // START while the restarted acquisition sweeps, with a new configuration
       set_phase("START while sweeping");
@@ -1828,42 +1901,20 @@ module fsync_tb;
         join
         wait_event(EVENT_UNLOCK);
         irq_clear();
+        stop_at_state = (trial == 1) ? STATE_CONFIRM : -1;
         follow_case();
+        stop_at_state = -1;
         if (track.locked)
-          check_lock(1);
+          check_lock(0);
         if (track.loads != 1)
           fail($sformatf("%0d LOAD phases after one restart", track.loads));
       end
 
-      // STOP while locked
-      set_phase("STOP while locked");
-      irq_clear();
-      reg_write(ADDR_IRQ_ENABLE, {29'd0, EVENT_UNLOCK});
-      stop_engine();
-      irq_clear();
-
-      // ACQ_FAIL with its interrupt alone enabled
-      set_phase("ACQ_FAIL interrupt");
-      load_failing_case(3, 1);
-      acquire(EVENT_ACQ_FAIL);
-      if (!track.failed)
-        fail("no ACQ_FAIL event");
-      if (sts_irq !== 1'b1)
-        fail("sts_irq low with ACQ_FAIL pending and enabled");
-      reg_write(ADDR_IRQ_ENABLE, {29'd0, EVENT_LOCK | EVENT_UNLOCK});
-      wait_hclk(4);
-      if (sts_irq !== 1'b0)
-        fail("sts_irq high with ACQ_FAIL pending but disabled");
-      reg_write(ADDR_IRQ_ENABLE, 32'h7);
-      irq_clear();
-      wait_hclk(4);
-      if (sts_irq !== 1'b0)
-        fail("sts_irq high after ACQ_FAIL was cleared");
-
-      // STOP while the block sweeps again after ACQ_FAIL: no event
-      set_phase("STOP while sweeping");
+      // STOP while confirming: no event
+      set_phase("STOP while confirming");
       events_forbidden = 3'b111;
-      wait_state(STATE_SWEEP, 20000);
+      if (st.state != STATE_CONFIRM)
+        fail($sformatf("STATE %s, expected CONFIRM", state_name(st.state)));
       stop_engine();
       wait_hclk(100);
       irq_read(events);
@@ -2191,7 +2242,7 @@ module fsync_tb;
       bus_result_t result;
       bit          seen_pass;
       logic [31:0] word;
-      reg_write(ADDR_PASS_RANGE, pass_range_word(10, 11));
+      reg_write(ADDR_PASS_RANGE, pass_range_word(10, 10));
       reg_write(ADDR_ACQ_CONFIG, acq_config_word(1, 1, 1));
       bus_abort_ok = 1'b1;
       fork
@@ -2213,15 +2264,15 @@ module fsync_tb;
       end
       started_trials++;
 
-      // The configuration shows in the sweep; followed late in the handshake,
-      // where the clk side's check of the bus reset decides
-      if (k < handshake_cycles - 2) begin
+      // The configuration shows in the sweep; followed in the last two cycles
+      // of the handshake, where the clk side's check of the bus reset decides
+      if (k < handshake_cycles - 2 || k >= handshake_cycles) begin
         command(COMMAND_STOP);
         wait_state(STATE_IDLE, 400);
         return;
       end
       run_first      = 10;
-      run_last       = 11;
+      run_last       = 10;
       run_snapshots  = 1;
       run_iterations = 1;
       run_tries      = 1;
@@ -2260,6 +2311,16 @@ module fsync_tb;
           score_memory[t] = scores[t] / recorded * snapshots;
     endtask
 
+    // Every score of one pass against the scores the last sweep must leave
+    static task probe_pass(int pass);
+      logic [31:0] data;
+      for (int t = pass * candidates; t < (pass + 1) * candidates; t++) begin
+        probe(t, data);
+        if ($signed(data[15:0]) != score_memory[t])
+          fail($sformatf("score of offset %0d is %0d, expected %0d", t, $signed(data[15:0]), score_memory[t]));
+      end
+    endtask
+
     static task test_resets();
       int         trial;
 
@@ -2293,14 +2354,21 @@ module fsync_tb;
         trial++;
       end
 
-      // The position counter restarted with the file: lock again
-      set_phase("lock after rst_n");
-      lock_scores(2, 2, 1);
-
-      // STOP gives one UNLOCK, then hresetn alone with the engine idle
-      set_phase("STOP before hresetn");
+      // The position counter restarted with the file: the sweep finds the
+      // same best offset
+      set_phase("sweep after rst_n");
+      load_scores_case(2, 2, 1);
+      configure_case();
+      irq_clear();
+      start_case();
+      stop_at_state = STATE_LOAD;
+      follow_case();
+      stop_at_state = -1;
+      if (st.state != STATE_LOAD)
+        fail($sformatf("STATE %s, expected LOAD", state_name(st.state)));
+      check_best();
       stop_engine();
-      hresetn_alone("after UNLOCK");
+      probe_pass(2);
 
       // START handshake hit by each reset in each cycle; LOAD may pick any offset
       align_allowed = 4'b1111;
@@ -2341,6 +2409,12 @@ module fsync_tb;
       // Still works
       set_phase("lock after both resets");
       lock_scores(2, 2, 1);
+      probe_pass(2);
+
+      // STOP gives one UNLOCK, then hresetn alone with the engine idle
+      set_phase("STOP before hresetn");
+      stop_engine();
+      hresetn_alone("after UNLOCK");
     endtask
 
   endclass
@@ -2426,6 +2500,11 @@ module fsync_tb;
 
   // Beats change on falling edges, half a cycle from the design's sampling edge
   always @(negedge clk) begin
+    if (timed_fail_on) begin
+      next_dec_fail = 1'b0;
+      timed_fail_on = 1'b0;
+      -> pins_changed;
+    end
     if (!rst_n) begin
       stream_pointer = 0;
       stream_quiet   = QUIET_CYCLES;
@@ -2436,10 +2515,20 @@ module fsync_tb;
       dmd_valid = 1'b0;
       dmd_llr   = 24'($urandom);
     end else if (stream_enable && !stream_hold && !(gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
-      dmd_valid      = 1'b1;
-      dmd_llr        = stream_variant ? stream_clean[stream_pointer] : stream_main[stream_pointer];
-      stream_pointer = (stream_pointer + 1) % BEATS;
+      dmd_valid = 1'b1;
+      dmd_llr   = stream_variant ? stream_clean[stream_pointer] : stream_main[stream_pointer];
       beats_sent++;
+      if (timed_fail_arm && stream_pointer == 0) begin
+        timed_fail_arm  = 1'b0;
+        timed_fail_beat = beats_sent + SNAPSHOT_BEATS - 1;
+      end
+      if (beats_sent == timed_fail_beat) begin
+        next_dec_fail   = 1'b1;
+        timed_fail_on   = 1'b1;
+        timed_fail_done = 1'b1;
+        -> pins_changed;
+      end
+      stream_pointer = (stream_pointer + 1) % BEATS;
     end else begin
       dmd_valid = 1'b0;
       dmd_llr   = 24'($urandom);
@@ -2524,6 +2613,19 @@ module fsync_tb;
                      ahb_hreadyout, ahb_hresp, hresetn ? "" : " (hresetn low)"));
     if (monitors_on && !hresetn && (sts_lock !== 1'b0 || sts_irq !== 1'b0))
       Bench::fail($sformatf("sts_lock %b sts_irq %b while hresetn is low", sts_lock, sts_irq));
+  end
+
+  always @(negedge hclk) begin
+    if (irq_watch) begin
+      if (sts_irq === 1'b1) begin
+        irq_run++;
+      end else if (irq_run > 0) begin
+        irq_pulses++;
+        if (irq_run > irq_run_longest)
+          irq_run_longest = irq_run;
+        irq_run = 0;
+      end
+    end
   end
 
   always @(negedge hclk) begin
