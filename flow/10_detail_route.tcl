@@ -53,3 +53,6 @@ report_wire_length -detailed_route -summary >> [file join $results_dir 10_detail
 puts "detailed route: $violations rule violations, $antennas antenna violations"
 
 save_stage 10_detail_route
+if {$violations > 0 || $antennas > 0} {
+  error "detailed route leaves $violations rule violations and $antennas antenna violations"
+}

@@ -8,10 +8,15 @@ open_stage 6_scan_stitch
 read_constraints
 pad_tie_cells
 
-# Port buffers and electrical repair on the stitched netlist
+# Port buffers and electrical repair on the stitched netlist. The
+# functional constraints hold scan_en and scan_mode by case analysis, and
+# both commands pass over nets so held: the scan enable tree and the scan
+# outputs are repaired with the case analysis taken off.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 detailed_placement
 optimize_mirroring

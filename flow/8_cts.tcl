@@ -30,30 +30,35 @@ foreach pattern $decoder_registers {
   }
 }
 
-# Registers beside the east pins, and their centre
+# Registers beside the decoder pins: the centre of the pins, pulled into
+# the core, gathers every register farther from it than the reach
 set core [[block] getCoreArea]
-set near {}
-set far {}
-foreach inst $decoder_insts {
-  lassign [$inst getLocation] x y
-  if {[microns [expr {[$core xMax] - $x}]] <= $decoder_reach} {
-    lappend near [list $x $y]
-  } else {
-    lappend far $inst
+set pin_xs {}
+set pin_ys {}
+foreach bterm [[block] getBTerms] {
+  if {[string match $decoder_port_pattern [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
 }
-if {![llength $near]} {
-  error "no decoder register lies within $decoder_reach um of the east core edge"
+if {![llength $pin_xs]} {
+  error "no port matches $decoder_port_pattern"
 }
-set centre_x [expr {round([tcl::mathop::+ {*}[lmap point $near {lindex $point 0}]] / double([llength $near]))}]
-set centre_y [expr {round([tcl::mathop::+ {*}[lmap point $near {lindex $point 1}]] / double([llength $near]))}]
+set inset [dbu $decoder_reach]
+set centre_x [expr {min(max(round([tcl::mathop::+ {*}$pin_xs] / double([llength $pin_xs])), \
+  [$core xMin] + $inset), [$core xMax] - $inset)}]
+set centre_y [expr {min(max(round([tcl::mathop::+ {*}$pin_ys] / double([llength $pin_ys])), \
+  [$core yMin] + $inset), [$core yMax] - $inset)}]
 
-foreach inst $far {
+foreach inst $decoder_insts {
   lassign [$inst getLocation] x y
-  puts $report [format "moved   %-40s from (%.1f, %.1f) to the east registers" \
-    [$inst getName] [microns $x] [microns $y]]
-  $inst setLocation $centre_x $centre_y
-  $inst setPlacementStatus PLACED
+  if {abs($x - $centre_x) + abs($y - $centre_y) > $inset} {
+    puts $report [format "moved   %-40s from (%.1f, %.1f) to the decoder pins" \
+      [$inst getName] [microns $x] [microns $y]]
+    $inst setLocation $centre_x $centre_y
+    $inst setPlacementStatus PLACED
+  }
 }
 detailed_placement
 

@@ -21,10 +21,8 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Routes are kept with any overflow, so that the report says where; the
-# stage then stops ahead of detailed routing. No repair runs on these
-# routes: on this floorplan any cell added after them (diodes, repair
-# buffers) put one or more tracks over, so antennas are mended on the
-# detailed routes.
+# stage stops ahead of detailed routing when the overflow is over its limit.
+# Antennas are mended on the detailed routes.
 set congestion_file [file join $results_dir 9_global_route_congestion.rpt]
 file delete $congestion_file
 global_route -allow_congestion -verbose -congestion_report_file $congestion_file
@@ -65,7 +63,7 @@ puts $summary "layer adjustments    $route_adjustments"
 puts $summary [format "score gap            %.2f %.2f %.2f %.2f um" {*}$score_gap]
 puts $summary "overflow             $overflow tracks, $gap_overflow in the score gap"
 close $summary
-if {$overflow > 0} {
+if {$overflow > $overflow_limit || $gap_overflow > 0} {
   error "global route overflows by $overflow tracks ($gap_overflow in the score gap); see $congestion_file"
 }
 
@@ -80,6 +78,10 @@ report_wire_length -global_route -summary >> [file join $results_dir 9_global_ro
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+set report [file join $results_dir 9_global_route_timing_before.rpt]
+file delete $report
+report_scene_slack $report
+
 set report [file join $results_dir 9_global_route_timing.rpt]
 file delete $report
 report_scene_slack $report

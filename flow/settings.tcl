@@ -52,7 +52,8 @@ set rc_rules_file  [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.
 
 # Cells barred from synthesis and layout alike (the Makefile exports the list)
 set dont_use_cells [setting_from_env DONT_USE_CELLS {
-  sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*
+  sky130_fd_sc_hd__clkbuf_1
   sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinvlp_2 sky130_fd_sc_hd__a2bb2o*
   sky130_fd_sc_hd__o2bb2a* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*}]
@@ -78,12 +79,15 @@ set column_pitch   743.36
 
 # Channels south to north, macro edge to macro edge (core edge at the ends).
 # Each height is rounded up so that the macro row above lands on the grid below.
-# The north channel has one route cell more (52.66 um): with 45.76 um the
-# global route overflowed there, where gaps 0 and 1 open into it, even with no
-# capacity held back. The central channel is sized for 56% utilization at
-# CANDIDATES = 12.
+# Heights were raised where the global route after the clock tree
+# overflowed, at CANDIDATES = 12: the south channel, which carries port 1 of
+# W2 and W3 and the bus pins into the free slot (2,700 tracks at 40 um, none
+# at 62); the score channel, whose read-modify-write and scan buses span the
+# die (940 at 90 um, none at 118); and the north channel, where control,
+# status and sweep cells gather at the mouths of gaps 1 and 2 (800 at 52.66
+# um, 2 at 73.36). The central channel gave up 22 um to the south channel.
 set channel_names   {south central north score top}
-set channel_heights {40.0  405.0   47.0  90.0  20.0}
+set channel_heights {62.0  383.0   68.0  118.0  20.0}
 
 # Macro rows south to north: orientation, then one instance a column
 # ("-" is a free slot). The free slot takes column 2 and M2 column 3: with the
@@ -107,6 +111,11 @@ set macro_grid_offset  0.8
 # macros and their halos
 set utilization_target     0.56
 set utilization_tolerance  0.02
+
+# The clock trees and timing repair add cells after placement. The routed
+# design is held under a ceiling that leaves room for the kit update's
+# resizes to legalize in place.
+set utilization_routed_limit 0.68
 
 # Keep-out around every macro, x then y. Half the column gap in x makes each
 # gap a keep-out for wires only, outside the utilization's area and every
@@ -226,9 +235,12 @@ set decoder_buffer     sky130_fd_sc_hd__clkbuf_16
 # Most insertion at the branch's registers, slow corner, in ns
 set decoder_insertion  2.0
 
-# A decoder register farther than this from the east core edge is moved
-# beside the east pins, so that one short branch serves them all
-set decoder_reach      200.0
+# A decoder register farther than this from the centre of the decoder pins
+# (Manhattan, um) is moved there, so that one short branch serves them all.
+# At 200 um from the east edge the group spread over 650 um of height, and
+# the branch's clock slew reached 218 ps at the typical corner.
+set decoder_port_pattern dec_*
+set decoder_reach      60.0
 
 # -----------------------------------------------------------------------------
 #  Timing repair
@@ -251,6 +263,13 @@ set route_clock_layers met1-met4
 # a global route with none held back, the detailed router ended with no
 # violation in about three minutes, where the stock 0.2 overflows by 12k.
 set route_adjustments  {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+
+# Most global-route overflow, in tracks, that detailed routing may start
+# from; the score gap may have none. At CANDIDATES = 12 a few tracks stay
+# over at the north channel's gap mouths on every floorplan tried (2 to 18
+# tracks, one or two a gcell, after 36 rounds), and the detailed router
+# cleared them with no violation. A larger overflow stops the flow.
+set overflow_limit     50
 
 # The gap west of S5, between these two macros, where the pass sums once
 # crossed (Trondheim-FSYNC design review, DR-10)
