@@ -26,12 +26,15 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # The kit update bans the delay gates, the x1 clock buffers and clock
 # inverters, and a2bb2o and o2bb2a at every drive. clkinvlp_2 counts as x1:
 # its output resistance (5.4 kohm rise, 7.2 fall) and maximum load (0.15 pF)
-# are weaker than those of clkinv_1 (3.8, 5.8 and 0.19). The patterns also
-# bar the inverting a2bb2oi and o2bb2ai, which costs nothing and keeps the
-# netlist clean under either reading of the ban.
+# are weaker than those of clkinv_1 (3.8, 5.8 and 0.19). The clock delay
+# buffers clkdlybuf4s* are barred too: they are a delay family, and their _1
+# drives are x1 clock buffers. The patterns also bar the inverting a2bb2oi
+# and o2bb2ai, which costs nothing and keeps the netlist clean under either
+# reading of the ban.
 BANNED_CELLS := \
   sky130_fd_sc_hd__dlygate* \
   sky130_fd_sc_hd__dlymetal* \
+  sky130_fd_sc_hd__clkdlybuf4s* \
   sky130_fd_sc_hd__clkbuf_1 \
   sky130_fd_sc_hd__clkinv_1 \
   sky130_fd_sc_hd__clkinvlp_2 \
@@ -69,7 +72,7 @@ export LAYOUT_SDC     := $(abspath constraints/fsync_func.sdc)
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: help model views synth floorplan place picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim ci clean
+.PHONY: help model views synth floorplan place route gds picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim equiv handoff check-routed signoff-routed signoff ci clean
 
 help:
 	@echo "make model            reference model self-check and the vectors against a fresh run"
@@ -79,14 +82,19 @@ help:
 	@echo "make place            global placement, scan chains, detailed placement"
 	@echo "make route            clock trees, global and detailed routing, filler cells"
 	@echo "make gds              GDS of the routed design"
+	@echo "make handoff          LEF abstract, timing models, netlist, SPEF, SDC and GDS in $(HANDOFF_DIR)"
 	@echo "make picture          PNG of the placed design"
 	@echo "make early            sign-off constraint check on the placed DEF"
 	@echo "make layout-check     sign-off macro and supply checks on the placed DEF"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
+	@echo "make check-routed     floorplan, layer and scan checks on the routed design"
 	@echo "make bench            every bench run in the simulator"
 	@echo "make xcheck           four-state reset check of the RTL outputs"
 	@echo "make scan-sim         scan shift simulation of the placed netlist"
+	@echo "make equiv            equivalence of the routed netlist with the RTL"
 	@echo "make signoff-quick    sign-off lock, design and bench (MUTANTS=1 adds mutants)"
+	@echo "make signoff-routed   sign-off layout and timing checks on the routed design"
+	@echo "make signoff          GDS, hand-off views, own checks and the whole sign-off run"
 	@echo "make ci               the CI sequence, timed step by step"
 
 # -----------------------------------------------------------------------------
@@ -162,6 +170,33 @@ $(FINAL_GDS): $(PHYSICAL_DIR)/$(lastword $(ROUTE_STAGES)).odb scripts/merge_gds.
 
 gds: $(FINAL_GDS)
 
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# LEF abstract, netlist and SDC in one session, each corner's timing model
+# and SPEF in a session of its own (flow/12_views.tcl)
+HANDOFF_DIR     := $(PHYSICAL_DIR)/handoff
+HANDOFF_CORNERS := slow fast
+FINISHED        := $(PHYSICAL_DIR)/$(lastword $(ROUTE_STAGES)).odb
+VIEWS_COMMON    := flow/12_views.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES)
+
+handoff_run = HANDOFF_VIEW=$(1) $(LAYOUT_RUN) -log $(PHYSICAL_DIR)/12_views_$(1).log flow/12_views.tcl > /dev/null \
+  || { tail -30 $(PHYSICAL_DIR)/12_views_$(1).log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).lef: $(FINISHED) $(VIEWS_COMMON)
+	$(call handoff_run,abstract)
+
+$(HANDOFF_DIR)/$(TOP).%.lib: $(FINISHED) $(VIEWS_COMMON)
+	$(call handoff_run,$*)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+handoff: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).%.lib) $(HANDOFF_DIR)/$(TOP).gds
+	@ls -l $(HANDOFF_DIR)
+
 # OpenROAD draws the picture, with no display
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PLACED_DEF)) openroad -no_init -exit flow/picture.tcl
@@ -180,6 +215,10 @@ layout-check: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py
 
+# Floorplan, routing-layer and scan checks on the routed design
+check-routed: $(FINISHED)
+	python3 scripts/check_floorplan.py --def $(PHYSICAL_DIR)/final.def
+
 CHECKS_DIR := build/checks
 
 xcheck:
@@ -187,6 +226,17 @@ xcheck:
 
 scan-sim: $(PLACED_DEF)
 	tools/scan_sim.sh $(CHECKS_DIR)/scan $(PHYSICAL_DIR)/7_detail_place.v $(PHYSICAL_DIR)/scan_chains.txt
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The routed netlist, the last of the flow, against the RTL
+EQUIV_DIR     := build/equiv
+ROUTED_NETLIST := $(PHYSICAL_DIR)/final.v
+
+equiv: $(PHYSICAL_DIR)/$(lastword $(ROUTE_STAGES)).odb $(NETLIST)
+	tools/equiv.sh $(EQUIV_DIR) $(ROUTED_NETLIST) $(SYNTH_DIR)/stages $(SRAM_LIBERTY) $(RTL_FILES)
 
 MUTANTS ?= 1
 comma := ,
@@ -202,6 +252,18 @@ model:
 
 signoff-quick:
 	signoff run $(SIGNOFF_TOML) --only $(SIGNOFF_QUICK)
+
+# The routed design's layout and timing checks. A miss that signoff/pending
+# lists leaves the run open (exit 0); any other fails it.
+SIGNOFF_ROUTED := routing,antenna,placement,macros,grid,parasitics,slack,clocks,electrical
+
+signoff-routed: $(FINAL_GDS)
+	signoff run $(SIGNOFF_TOML) --only $(SIGNOFF_ROUTED) --out build/signoff-routed
+
+# The whole sign-off on the routed design, and the project's own checks
+signoff: $(FINAL_GDS) handoff
+	$(MAKE) --no-print-directory check-routed scan-sim equiv xcheck
+	signoff run $(SIGNOFF_TOML) --record
 
 # -----------------------------------------------------------------------------
 # Bench
@@ -249,13 +311,15 @@ bench:
 # as failed without being run, so that a broken netlist costs no layout time.
 # A failed step that signoff/pending lists under its own name (a key without
 # a colon) is open: it is shown, and it does not fail CI.
-CI_STEPS := model signoff-quick bench xcheck synth floorplan place early layout-check check-floorplan scan-sim
-CI_NEEDS := floorplan:synth place:floorplan early:place layout-check:place check-floorplan:place scan-sim:place
+CI_STEPS := model signoff-quick bench xcheck synth floorplan place early layout-check check-floorplan scan-sim \
+            route gds check-routed equiv signoff-routed
+CI_NEEDS := floorplan:synth place:floorplan early:place layout-check:place check-floorplan:place scan-sim:place \
+            route:place gds:route check-routed:route equiv:route signoff-routed:gds
 PENDING  := signoff/pending
 
 ci:
 	@mkdir -p $(CI_DIR)
-	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) signoff; do \
+	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUIVALENCE_TOOL) signoff; do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
 	done
 	@passed=0; failed=0; open=0; broken=" "; summary=""; \
@@ -287,4 +351,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PHYSICAL_DIR) $(CI_DIR) $(BENCH_DIR)
+	rm -rf $(SYNTH_DIR) $(PHYSICAL_DIR) $(CI_DIR) $(BENCH_DIR) $(EQUIV_DIR)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-#  check_floorplan.py : floorplan, placement and scan rules of the layout
+#  check_floorplan.py : floorplan, placement, routing and scan rules of the layout
 # =============================================================================
 
 import argparse
@@ -22,6 +22,8 @@ PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_")
 CLOCK_PASS = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal|clkdlybuf)")
+# bufinv is an inverter, whatever its name says; repair uses it on scan paths
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(clkinv|clkinvlp|inv|bufinv)_")
 TOLERANCE = 0.0005
 
 # DEF orientation to OpenROAD's name
@@ -42,8 +44,9 @@ SETTING_NAMES = [
     "macro_grid_pitch", "macro_grid_offset", "macro_halo", "row_min_width", "pin_layers",
     "tap_master", "tap_distance", "scan_chains", "scan_enable_port", "scan_mode_port",
     "scan_in_port", "scan_out_port", "signal_layers", "clock_layers",
-    "utilization_target", "utilization_tolerance", "channel_density_limit", "tap_reach",
-    "sync_first_stage_names",
+    "utilization_target", "utilization_tolerance", "utilization_routed_limit",
+    "channel_density_limit", "tap_reach",
+    "sync_first_stage_names", "filler_cells",
 ]
 
 
@@ -127,17 +130,27 @@ class Library:
         self.direction = defaultdict(dict)
         self.routing_layers = []
         self.site_height = {}
+        self.vias = {}
 
     def read(self, path):
         if not os.path.isfile(path):
             raise CheckError(f"missing LEF {path}")
-        macro = pin = layer = site = None
+        macro = pin = layer = site = via = None
         with open(path) as source:
             for line in source:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "SITE" and macro is None and len(words) == 2:
+                if via:
+                    if words[0] == "LAYER":
+                        self.vias[via].add(words[1])
+                    elif words[:2] == ["END", via]:
+                        via = None
+                    continue
+                if words[0] == "VIA" and macro is None and len(words) >= 2:
+                    via = words[1]
+                    self.vias[via] = set()
+                elif words[0] == "SITE" and macro is None and len(words) == 2:
                     site = words[1]
                 elif site and words[0] == "SIZE":
                     self.site_height[site] = float(words[3])
@@ -164,23 +177,36 @@ class Library:
                         macro = pin = None
 
 
+# Keywords that open a piece of wiring in a net, and options within one
+ROUTE_STARTS = {"ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"}
+ROUTE_OPTIONS = {"TAPER": 0, "TAPERRULE": 1, "STYLE": 1, "MASK": 1}
+VIA_ORIENTATIONS = set(ORIENTATIONS)
+
+
 class Design:
-    def __init__(self, path):
+    def __init__(self, path, library=None):
         if not os.path.isfile(path):
             raise CheckError(f"missing DEF {path}")
         self.path = path
+        self.library = library
         self.units = 1000.0
         self.die = None
         self.rows = []
         self.components = {}
         self.pins = {}
         self.nets = {}
-        self.routed_layers = defaultdict(set)
+        self.net_use = {}
+        self.vias = {}
+        self.special_nets = {}
+        self.wire_layers = defaultdict(set)
+        self.via_names = defaultdict(set)
+        self.pin_text = {}
         self._read()
         self.pin_net = {}
         for net, connections in self.nets.items():
             for connection in connections:
                 self.pin_net[connection] = net
+        self.routed = any(self.wire_layers.get(net) for net in self.nets)
 
     def _statements(self, lines):
         statement = []
@@ -189,18 +215,28 @@ class Design:
             if line.rstrip().endswith(";"):
                 yield " ".join(statement)
                 statement = []
+        if statement:
+            raise CheckError(f"{self.path}: statement without ';': {' '.join(statement)[:120]}")
 
     def _read(self):
+        # Sections are read whole; a file cut short, or a section whose count
+        # disagrees with its entries, is refused rather than checked in part.
         with open(self.path) as source:
             lines = source.read().splitlines()
         section = None
+        declared = {}
         body = []
+        ended = False
         for line in lines:
             stripped = line.strip()
             head = stripped.split(" ", 1)[0] if stripped else ""
             if section is None:
-                if head in ("COMPONENTS", "PINS", "NETS"):
+                if head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS"):
                     section, body = head, []
+                    count = re.match(rf"^{head} (\d+) ;$", stripped)
+                    if not count:
+                        raise CheckError(f"{self.path}: unreadable section head '{stripped}'")
+                    declared[head] = int(count.group(1))
                 elif head == "UNITS":
                     self.units = float(stripped.split()[3])
                 elif head == "DIEAREA":
@@ -211,20 +247,33 @@ class Design:
                     self.rows.append({
                         "site": words[2], "x": float(words[3]) / self.units, "y": float(words[4]) / self.units,
                         "orient": words[5], "count": int(words[7]), "step": float(words[11]) / self.units})
+                elif stripped == "END DESIGN":
+                    ended = True
                 continue
             if stripped == f"END {section}":
-                getattr(self, f"_read_{section.lower()}")(self._statements(body))
+                found = getattr(self, f"_read_{section.lower()}")(self._statements(body))
+                if found != declared[section]:
+                    raise CheckError(f"{self.path}: {section} declares {declared[section]} entries, holds {found}")
                 section = None
                 continue
             body.append(line)
+        if section is not None or not ended:
+            raise CheckError(f"{self.path}: cut short ({'in ' + section if section else 'no END DESIGN'})")
         if self.die is None:
             raise CheckError(f"{self.path}: no DIEAREA")
+        for name in ("COMPONENTS", "PINS", "NETS"):
+            if name not in declared:
+                raise CheckError(f"{self.path}: no {name} section")
+
+    def _unreadable(self, section, text):
+        raise CheckError(f"{self.path}: unreadable {section} entry: {text[:160]}")
 
     def _read_components(self, statements):
+        count = 0
         for text in statements:
             match = re.match(r"- (\S+) (\S+)", text)
             if not match:
-                continue
+                self._unreadable("COMPONENTS", text)
             place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
             self.components[match.group(1)] = {
                 "master": match.group(2),
@@ -233,12 +282,15 @@ class Design:
                 "y": int(place.group(3)) / self.units if place else None,
                 "orient": place.group(4) if place else None,
             }
+            count += 1
+        return count
 
     def _read_pins(self, statements):
+        count = 0
         for text in statements:
             match = re.match(r"- (\S+) \+ NET (\S+)", text)
             if not match:
-                continue
+                self._unreadable("PINS", text)
             direction = re.search(r"\+ DIRECTION (\S+)", text)
             layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text)
@@ -250,17 +302,136 @@ class Design:
                 "x": int(place.group(1)) / self.units if place else None,
                 "y": int(place.group(2)) / self.units if place else None,
             }
+            self.pin_text[match.group(1)] = " ".join(text.split())
+            count += 1
+        return count
+
+    def _read_vias(self, statements):
+        count = 0
+        for text in statements:
+            match = re.match(r"- (\S+) ", text)
+            if not match:
+                self._unreadable("VIAS", text)
+            layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
+            if layers:
+                self.vias[match.group(1)] = set(layers.groups())
+            else:
+                shapes = re.findall(r"\+ (?:RECT|POLYGON) (\S+)", text)
+                if not shapes:
+                    self._unreadable("VIAS", text)
+                self.vias[match.group(1)] = set(shapes)
+            count += 1
+        return count
+
+    def via_layers(self, name):
+        layers = self.vias.get(name)
+        if layers is None and self.library is not None:
+            layers = self.library.vias.get(name)
+        if layers is None:
+            raise CheckError(f"{self.path}: via {name} is defined neither in the DEF nor in a LEF")
+        return layers
+
+    def _read_wiring(self, net, words, special):
+        """Layers of the wires, patches and vias of one net's routing."""
+        index = 0
+        layer = None
+        previous = None
+        while index < len(words):
+            word = words[index]
+            if word in ROUTE_STARTS or (special and word == "SHIELD"):
+                index += 2 if word == "SHIELD" else 1
+                layer = words[index]
+                previous = None
+                index += 1
+                if special:
+                    index += 1
+                continue
+            if word == "+":
+                option = words[index + 1]
+                if special and option in ("SHAPE", "STYLE", "MASK"):
+                    index += 3
+                elif special and option in ("RECT", "POLYGON"):
+                    self.wire_layers[net].add(words[index + 2])
+                    index += 3
+                    while index < len(words) and words[index] == "(":
+                        index = words.index(")", index) + 1
+                elif option in ROUTE_STARTS or (special and option == "SHIELD"):
+                    index += 1
+                else:
+                    index += 2
+                    while index < len(words) and words[index] != "+":
+                        index += 1
+                continue
+            if word == "(":
+                close = words.index(")", index)
+                if previous is not None:
+                    self.wire_layers[net].add(layer)
+                previous = words[index + 1:close]
+                index = close + 1
+                continue
+            if word == "RECT":
+                self.wire_layers[net].add(layer)
+                index = words.index(")", index) + 1
+                continue
+            if word == "VIRTUAL":
+                close = words.index(")", index)
+                previous = words[index + 2:close]
+                index = close + 1
+                continue
+            if word in ROUTE_OPTIONS:
+                index += 1 + ROUTE_OPTIONS[word]
+                continue
+            if layer is None:
+                raise CheckError(f"{self.path}: net {net}: '{word}' before any routing layer")
+            via = self.via_layers(word)
+            self.via_names[net].add(word)
+            index += 1
+            if index < len(words) and words[index] in VIA_ORIENTATIONS:
+                index += 1
+            if self.library is not None:
+                metals = [name for name in self.library.routing_layers if name in via and name != layer]
+                if metals:
+                    layer = metals[0]
 
     def _read_nets(self, statements):
+        count = 0
         for text in statements:
             match = re.match(r"- (\S+)", text)
             if not match:
-                continue
+                self._unreadable("NETS", text)
             name = match.group(1)
-            head = text.split("+", 1)[0]
+            head = text.split(" + ", 1)[0]
             self.nets[name] = [(inst, pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
-            for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", text):
-                self.routed_layers[name].add(layer)
+            use = re.search(r"\+ USE (\S+)", text)
+            self.net_use[name] = use.group(1) if use else "SIGNAL"
+            route = re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD) ", text)
+            if route:
+                words = text[route.start() + 2:].rstrip(" ;").split()
+                try:
+                    self._read_wiring(name, words, special=False)
+                except (IndexError, ValueError):
+                    self._unreadable("NETS", text)
+            count += 1
+        return count
+
+    def _read_specialnets(self, statements):
+        count = 0
+        for text in statements:
+            match = re.match(r"- (\S+)", text)
+            if not match:
+                self._unreadable("SPECIALNETS", text)
+            name = match.group(1)
+            use = re.search(r"\+ USE (\S+)", text)
+            self.special_nets[name] = use.group(1) if use else "SIGNAL"
+            route = re.search(r"\+ (ROUTED|FIXED|COVER|SHIELD|RECT|POLYGON) ", text)
+            if route:
+                words = text[route.start():].rstrip(" ;").split()
+                try:
+                    self._read_wiring(name, words, special=True)
+                except (IndexError, ValueError):
+                    self._unreadable("SPECIALNETS", text)
+            count += 1
+        return count
 
     def net_of(self, inst, pin):
         return self.pin_net.get((inst, pin))
@@ -385,6 +556,35 @@ def check_macros(design, library, settings, report):
     return boxes
 
 
+def check_kept(design, floorplan, library, report):
+    """Macros and signal pins where the floorplan put them."""
+    problems = []
+    macros = {name: component for name, component in floorplan.components.items() if is_macro(component, library)}
+    for name, before in macros.items():
+        after = design.components.get(name)
+        if after is None:
+            problems.append(f"{name}: in the floorplan, not in the layout")
+            continue
+        for key in ("master", "status", "x", "y", "orient"):
+            if after[key] != before[key]:
+                problems.append(f"{name}: {key} {after[key]}, the floorplan has {before[key]}")
+    for name, component in design.components.items():
+        if is_macro(component, library) and name not in macros:
+            problems.append(f"{name}: a macro that the floorplan does not hold")
+    signals = [name for name, pin in floorplan.pins.items() if not pin["special"]]
+    for name in signals:
+        if name not in design.pin_text:
+            problems.append(f"pin {name}: in the floorplan, not in the layout")
+        elif design.pin_text[name] != floorplan.pin_text[name]:
+            problems.append(f"pin {name}: moved or changed since the floorplan")
+    for name, pin in design.pins.items():
+        if not pin["special"] and name not in floorplan.pins:
+            problems.append(f"pin {name}: not in the floorplan")
+    report.item("floorplan kept", not problems,
+                f"{len(macros)} macros (place, orientation, status) and {len(signals)} signal pins "
+                f"as in {os.path.basename(floorplan.path)}", problems)
+
+
 def core_box(design, settings):
     margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
     die = design.die
@@ -431,20 +631,37 @@ def check_keepouts(design, library, settings, boxes, report):
                 f"no cell within the halo ({settings['macro_halo'].replace(' ', ' x ')} um) of a macro, or outside the core", problems)
 
 
+def fillers(settings):
+    return set(tcl_list(settings["filler_cells"]))
+
+
 def check_utilization(design, library, settings, boxes, report):
     core = core_box(design, settings)
     halos = halo_boxes(boxes, settings, core)
     free = (core[2] - core[0]) * (core[3] - core[1]) - sum(
         (box[2] - box[0]) * (box[3] - box[1]) for _, box in halos)
-    area = sum(library.size[component["master"]][0] * library.size[component["master"]][1]
-               for _, component in std_cells(design, library))
+    fill = fillers(settings)
+    area = 0.0
+    filled = 0
+    for _, component in std_cells(design, library):
+        if component["master"] in fill:
+            filled += 1
+            continue
+        width, height = library.size[component["master"]]
+        area += width * height
     utilization = area / free
     target = float(settings["utilization_target"])
     tolerance = float(settings["utilization_tolerance"])
-    passed = abs(utilization - target) <= tolerance + 1e-9
+    ceiling = float(settings["utilization_routed_limit"])
+    if design.routed:
+        passed = utilization <= ceiling + 1e-9
+        bar = f"at most {100 * ceiling:.0f}% after routing (target {100 * target:.0f}% at placement)"
+    else:
+        passed = abs(utilization - target) <= tolerance + 1e-9
+        bar = f"target {100 * target:.0f}% +/- {100 * tolerance:.0f}"
     report.item("utilization", passed,
                 f"{100 * utilization:.1f}% ({area:,.0f} um2 of cells and taps over {free:,.0f} um2 of core "
-                f"outside macros and halos), target {100 * target:.0f}% +/- {100 * tolerance:.0f}")
+                f"outside macros and halos{f', {filled:,} fill cells left out' if filled else ''}), {bar}")
     return utilization
 
 
@@ -482,12 +699,13 @@ def row_area(design, library, box):
     return total
 
 
-def check_density(design, library, settings, boxes, report):
-    limit = float(settings["channel_density_limit"])
+def channel_density(design, library, settings, boxes):
+    """Cell and tap area over row area in each channel box, fill left out."""
     channels = channel_boxes(design, settings, boxes)
+    fill = fillers(settings)
     areas = defaultdict(float)
     for _, component in std_cells(design, library):
-        if component["x"] is None:
+        if component["x"] is None or component["master"] in fill:
             continue
         box = cell_box(component, library)
         centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
@@ -495,20 +713,32 @@ def check_density(design, library, settings, boxes, report):
             if channel[0] <= centre_x < channel[2] and channel[1] <= centre_y < channel[3]:
                 areas[label] += (box[2] - box[0]) * (box[3] - box[1])
                 break
-    problems = []
-    lines = []
+    result = []
     for label, channel in channels:
         rows = row_area(design, library, channel)
-        if rows <= 0:
-            continue
-        density = areas[label] / rows
-        lines.append(f"{label:<14} {channel[3] - channel[1]:7.2f} um high  {rows:11,.0f} um2 of rows  "
-                     f"{100 * density:5.1f}%")
-        if density > limit + 1e-9:
-            problems.append(f"{label}: {100 * density:.1f}% over {100 * limit:.0f}%")
+        if rows > 0:
+            result.append((label, channel[3] - channel[1], rows, areas[label] / rows))
+    return result
+
+
+def check_density(design, library, settings, boxes, report, routed=None):
+    """The specification's limit holds at the first global placement; the
+    routed layout's density in the same boxes is shown beside it."""
+    limit = float(settings["channel_density_limit"])
+    placed = channel_density(design, library, settings, boxes)
+    after = {}
+    if routed:
+        after = {label: density for label, _, _, density in channel_density(*routed)}
+    problems = [f"{label}: {100 * density:.1f}% over {100 * limit:.0f}%"
+                for label, _, _, density in placed if density > limit + 1e-9]
     report.item("channel density", not problems,
                 f"cells and taps over row area per box at global placement, limit {100 * limit:.0f}%", problems)
-    for line in lines:
+    if after:
+        print(f"      {'':58}global   routed")
+    for label, height, rows, density in placed:
+        line = f"{label:<14} {height:7.2f} um high  {rows:11,.0f} um2 of rows  {100 * density:5.1f}%"
+        if label in after:
+            line += f"   {100 * after[label]:5.1f}%"
         print(f"      {line}")
 
 
@@ -559,11 +789,37 @@ def check_layers(design, library, settings, report):
     for name, pin in design.pins.items():
         if not pin["special"] and pin["layer"] not in allowed:
             problems.append(f"pin {name} on {pin['layer']}")
-    for net, layers in design.routed_layers.items():
+
+    # Signal wires and patches on met1 to met4; vias may land on li1, where
+    # the cells' pins are, and reach no higher than met4
+    via_allowed = set(order[:order.index("met4") + 1])
+    supply_uses = ("POWER", "GROUND")
+    signal_nets = [net for net, use in design.net_use.items() if use not in supply_uses]
+    signal_nets += [net for net, use in design.special_nets.items() if use not in supply_uses]
+    wired = 0
+    for net in signal_nets:
+        layers = design.wire_layers.get(net, set())
+        wired += bool(layers)
+        if design.routed and not layers and not design.via_names.get(net) and len(design.nets.get(net, ())) > 1:
+            problems.append(f"net {net} joins {len(design.nets[net])} pins and has no wire")
         high = layers - allowed
         if high:
-            problems.append(f"net {net} routed on {', '.join(sorted(high))}")
-    report.item("routing layers", not problems, f"signals on met1 to met4 (settings {'-'.join(signal)})", problems)
+            problems.append(f"net {net} has wires on {', '.join(sorted(high))}")
+        for via in sorted(design.via_names.get(net, ())):
+            metals = design.via_layers(via) & set(order)
+            if metals - via_allowed:
+                problems.append(f"net {net} has via {via} to {', '.join(sorted(metals - via_allowed))}")
+
+    # met5 carries the supplies alone
+    supply_layers = set()
+    for net, use in list(design.net_use.items()) + list(design.special_nets.items()):
+        if use in supply_uses:
+            supply_layers |= design.wire_layers.get(net, set())
+    detail = f"signals on met1 to met4 (settings {'-'.join(signal)})"
+    if design.routed:
+        detail += (f"; {wired:,} of {len(signal_nets):,} signal nets wired, "
+                   f"supplies on {', '.join(name for name in order if name in supply_layers) or 'none'}")
+    report.item("routing layers", not problems, detail, problems)
 
 
 def tap_spacing(points, low, high):
@@ -659,34 +915,55 @@ def clock_port(design, library, inst):
     return None
 
 
+def repeater(design, library, inst):
+    """Input and output pin of a buffer or inverter, whether it inverts; None for other cells."""
+    master = design.components[inst]["master"]
+    inverts = bool(INVERTER.match(master))
+    if not inverts and not BUFFER.match(master):
+        return None
+    pins = library.direction[master]
+    inputs = [pin for pin, way in pins.items() if way == "INPUT"]
+    outputs = [pin for pin, way in pins.items() if way == "OUTPUT"]
+    if len(inputs) != 1 or len(outputs) != 1:
+        return None
+    return inputs[0], outputs[0], inverts
+
+
 def through_buffers(design, library, net):
-    """Port that drives a net through buffers only, or None."""
-    for _ in range(32):
+    """Port that drives a net through buffers and inverters, and whether the
+    path inverts; None where logic or nothing drives it."""
+    inverted = False
+    for _ in range(64):
         source = driver(design, library, net)
         if source is None:
             return None
         if source[0] == "PIN":
-            return source[1]
-        if not BUFFER.match(design.components[source[0]]["master"]):
+            return source[1], inverted
+        stage = repeater(design, library, source[0])
+        if stage is None:
             return None
-        net = design.net_of(source[0], "A")
+        net = design.net_of(source[0], stage[0])
+        inverted ^= stage[2]
     return None
 
 
 def reached(design, library, net):
-    """Loads of a net, seen through any buffers that repair put on it."""
+    """Loads of a net seen through any buffers and inverters that repair put
+    on it, each with whether the path to it inverts."""
     result = []
-    pending = [net]
-    for _ in range(10000):
-        if not pending:
-            break
-        for inst, pin in loads(design, library, pending.pop()):
-            if inst != "PIN" and BUFFER.match(design.components[inst]["master"]):
-                output = design.net_of(inst, "X")
-                if output:
-                    pending.append(output)
+    pending = [(net, False)]
+    seen = set()
+    while pending:
+        current, inverted = pending.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        for inst, pin in loads(design, library, current):
+            stage = repeater(design, library, inst) if inst != "PIN" else None
+            if stage:
+                pending.append((design.net_of(inst, stage[1]), inverted ^ stage[2]))
             else:
-                result.append((inst, pin))
+                result.append((inst, pin, inverted))
     return result
 
 
@@ -694,14 +971,18 @@ def read_chain_file(path):
     chains = {}
     current = None
     with open(path) as source:
-        for line in source:
+        for number, line in enumerate(source, 1):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
             if words[0] == "chain":
+                if len(words) != 6 or not words[1].isdigit() or not words[3].isdigit():
+                    raise CheckError(f"{path}, line {number}: not 'chain INDEX CLOCK LENGTH SCAN_IN SCAN_OUT'")
                 current = int(words[1])
                 chains[current] = {"clock": words[2], "length": int(words[3]), "order": []}
-            elif current is not None:
+            elif current is None or len(words) != 1:
+                raise CheckError(f"{path}, line {number}: not one instance of a chain")
+            else:
                 chains[current]["order"].append(words[0])
     return chains
 
@@ -734,18 +1015,21 @@ def check_scan(design, library, settings, chain_file, report):
         tail_gate = None
         while True:
             targets = reached(design, library, net)
-            steps = [(inst, pin) for inst, pin in targets if inst != "PIN" and pin == "SCD" and inst in flops]
+            steps = [(inst, inverted) for inst, pin, inverted in targets
+                     if inst != "PIN" and pin == "SCD" and inst in flops]
             if len(steps) > 1:
                 problems.append(f"chain {index}: net {net} feeds {len(steps)} scan inputs")
                 break
             if not steps:
-                for inst, pin in targets:
-                    if inst != "PIN" and inst not in flops and \
+                for inst, pin, inverted in targets:
+                    if inst != "PIN" and inst not in flops and not inverted and \
                             re.match(r"^sky130_fd_sc_hd__and2_", design.components[inst]["master"]) and \
-                            ("PIN", f"{scan_out}[{index}]") in reached(design, library, design.net_of(inst, "X")):
+                            ("PIN", f"{scan_out}[{index}]", False) in reached(design, library, design.net_of(inst, "X")):
                         tail_gate = inst
                 break
-            inst = steps[0][0]
+            inst, inverted = steps[0]
+            if inverted:
+                problems.append(f"chain {index}: the path into {inst} SCD inverts")
             if inst in on_chain:
                 problems.append(f"chain {index}: {inst} is reached twice")
                 break
@@ -770,17 +1054,18 @@ def check_scan(design, library, settings, chain_file, report):
                       for pin, way in pins.items() if way == "INPUT" and design.net_of(tail_gate, pin)}
             gate_ok = (re.match(r"^sky130_fd_sc_hd__and2_", design.components[tail_gate]["master"])
                        and gate_net is not None
-                       and ("PIN", out_port) in reached(design, library, gate_net)
-                       and mode in inputs)
+                       and ("PIN", out_port, False) in reached(design, library, gate_net)
+                       and (mode, False) in inputs)
         if not gate_ok:
             problems.append(f"chain {index}: the tail does not reach {out_port} through an AND with {mode}")
         tail = order[-1]
         data = design.net_of(tail, "D")
         source = driver(design, library, data) if data else None
-        for _ in range(32):
-            if not source or source[0] == "PIN" or not BUFFER.match(design.components[source[0]]["master"]):
+        for _ in range(64):
+            stage = repeater(design, library, source[0]) if source and source[0] != "PIN" else None
+            if stage is None:
                 break
-            net_in = design.net_of(source[0], "A")
+            net_in = design.net_of(source[0], stage[0])
             source = driver(design, library, net_in) if net_in else None
         first_stage = any(fnmatch.fnmatchcase(tail, pattern) for pattern in tcl_list(settings["sync_first_stage_names"]))
         if source and source[0] != "PIN":
@@ -807,8 +1092,8 @@ def check_scan(design, library, settings, chain_file, report):
     sce_problems = []
     for name in flops:
         net = design.net_of(name, "SCE")
-        if net is None or through_buffers(design, library, net) != enable:
-            sce_problems.append(f"{name}: SCE is not driven from {enable} through buffers")
+        if net is None or through_buffers(design, library, net) != (enable, False):
+            sce_problems.append(f"{name}: SCE is not driven from {enable} through buffers and inverter pairs")
     problems += sce_problems
     enable_fanout = max((len(loads(design, library, net)) for net, connections in design.nets.items()
                          if any(pin == "SCE" for _, pin in connections)), default=0)
@@ -834,9 +1119,11 @@ def check_scan(design, library, settings, chain_file, report):
 # -----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the floorplan, placement and scan of the layout")
-    parser.add_argument("--def", dest="placed", help="placed DEF (default: results folder, 7_detail_place.def)")
+    parser = argparse.ArgumentParser(description="Check the floorplan, placement, routing and scan of the layout")
+    parser.add_argument("--def", dest="placed",
+                        help="placed or routed DEF (default: results folder, 7_detail_place.def)")
     parser.add_argument("--global-def", help="DEF after global placement (default: 5_global_place.def)")
+    parser.add_argument("--floorplan-def", help="DEF of the floorplan (default: 1_floorplan.def)")
     parser.add_argument("--chains", help="chain order file (default: results folder, scan_chains.txt)")
     args = parser.parse_args()
 
@@ -846,19 +1133,22 @@ def main():
         results = settings["results_dir"]
         placed_path = args.placed or os.path.join(results, "7_detail_place.def")
         global_path = args.global_def or os.path.join(results, "5_global_place.def")
+        floorplan_path = args.floorplan_def or os.path.join(results, "1_floorplan.def")
         chain_path = args.chains or os.path.join(results, "scan_chains.txt")
 
         library = Library()
         for name in ("tech_lef", "cell_lef", "sram_lef"):
             library.read(settings[name])
 
-        print(f"placed:           {placed_path}")
+        print(f"layout:           {placed_path}")
         print(f"global placement: {global_path}")
-        design = Design(placed_path)
+        print(f"floorplan:        {floorplan_path}")
+        design = Design(placed_path, library)
         print(f"die {design.die[2] - design.die[0]:.2f} x {design.die[3] - design.die[1]:.2f} um, "
-              f"{len(design.components)} instances")
+              f"{len(design.components)} instances, {'routed' if design.routed else 'not routed'}")
 
         boxes = check_macros(design, library, settings, report)
+        check_kept(design, Design(floorplan_path, library), library, report)
         check_utilization(design, library, settings, boxes, report)
         check_keepouts(design, library, settings, boxes, report)
         check_taps(design, library, settings, report)
@@ -866,9 +1156,10 @@ def main():
         check_layers(design, library, settings, report)
         check_scan(design, library, settings, chain_path, report)
 
-        early = Design(global_path)
+        early = Design(global_path, library)
         early_boxes = check_macros(early, library, settings, Report(quiet=True))
-        check_density(early, library, settings, early_boxes, report)
+        routed = (design, library, settings, boxes) if design.routed else None
+        check_density(early, library, settings, early_boxes, report, routed)
     except CheckError as error:
         print(f"FAIL  {error}")
         return 1
