@@ -7,7 +7,8 @@ Trondheim-FSYNC design review
 
 The plan was reviewed before any design work by reviewers who had only the
 statement of work and the plan, and each finding below was shown with a
-failing case. A second reading of the plan found the cases DR-13 to DR-17.
+failing case. A second reading of the plan found the cases DR-13 to DR-17,
+and the first routed layouts the cases DR-18 to DR-20.
 Every finding led to the fix given, which the Trondheim-FSYNC specification
 includes, and the table names the test or run that covers it.
 
@@ -90,7 +91,7 @@ includes, and the table names the test or run that covers it.
      - High
      - Confirmation moved to the free slot of row D. Each channel is sized
        for at most 60% local density at the first global placement, which
-       widened the central channel to 446 um.
+       widened the central channel to 383 um at K = 12.
      - Floorplan check of cell density per channel after global placement,
        and global-route overflow.
    * - DR-9
@@ -171,3 +172,32 @@ includes, and the table names the test or run that covers it.
        synthesis and from every repair step onward.
      - Count of banned cells in the synthesis and placement reports of
        every run record (must be 0).
+   * - DR-18
+     - The score banks' port-1 outputs, used only by the software probe,
+       drive 130 to 150 fF against 27.6 fF after routing: row A's face the
+       top channel, which has no room for read registers, and row B's the
+       crowded north channel.
+     - Medium
+     - The probe reads on port 0 while the score sequence is idle. Port 1 of
+       the score banks is unused.
+     - Bench runs scores and resets (every score of a pass read by PROBE),
+       and the electrical check on the routed design.
+   * - DR-19
+     - At K = 12 the global route after the clock tree overflows by 4,600
+       tracks at the corner of the south channel and at the mouths of the
+       column gaps in the north and score channels.
+     - High
+     - South, north and score channels raised to 62, 68 and 118 um. A few
+       tracks stay over at the north gap mouths, which the detailed router
+       clears.
+     - Global-route overflow (at most 50 tracks, none in the score gap) and
+       the router's rule check (no violation) in every routed run.
+   * - DR-20
+     - In the shift mode every port is timed against the mean clock
+       arrival, so the decoder outputs, launched from the early branch,
+       miss output hold by up to 2.6 ns at ss. Delay that meets it breaks
+       the functional budget, which counts from the clock pin.
+     - Medium
+     - None in the layout. The shift budget of dec_* should count from the
+       clock pin, as the functional one does; the miss is listed as open.
+     - Sign-off slack, output hold in the shift mode.

@@ -80,7 +80,7 @@ Snapshots per acquisition                   1 to 4
 Confirmation iterations                     1 to 8 per try
 Confirmation tries                          1 to 15
 SRAM macros                                 15 of 512 x 32 bits
-Die                                         2,973.90 x 2,336.48 um
+Die                                         2,973.90 x 2,350.08 um
 =========================================== =================================
 
 2 Code
@@ -781,8 +781,8 @@ issues one:
   when no other client reads.
 * Confirmation writes a posterior 13 cycles after the term's reads
   (section 6.6).
-* A probe that meets a score write of the same cycle is issued one cycle
-  later (section 5.5).
+* A probe is issued on port 0 only while the score sequence is idle
+  (section 5.5).
 
 11 Floorplan
 ============
@@ -813,10 +813,10 @@ The macros are placed at the origins below (lower left corner, um).
 ===== ========= ========= ========= ========= =========
 Row   y         Column 0  Column 1  Column 2  Column 3
 ===== ========= ========= ========= ========= =========
-D     53.46     30.36     773.72    free      2,260.44
-C     915.96    30.36     773.72    1,517.08  2,260.44
-B     1,378.26  30.36     773.72    1,517.08  2,260.44
-A     1,888.86  30.36     773.72    1,517.08  2,260.44
+D     74.16     30.36     773.72    free      2,260.44
+C     874.56    30.36     773.72    1,517.08  2,260.44
+B     1,364.46  30.36     773.72    1,517.08  2,260.44
+A     1,902.66  30.36     773.72    1,517.08  2,260.44
 ===== ========= ========= ========= ========= =========
 
 11.2 Channels
@@ -836,20 +836,24 @@ control are left to the placer, which seats them in the central channel near
 its middle, because control talks to every unit.
 
 Each channel is sized from the cells placed in it, at no more than 60% local
-density at the first global placement, and from the pins and port-1 wiring
-that face it. The requested heights are listed below. Each macro's top edge
+density at the first global placement, and from the wiring that must pass
+it, as the global route after the clock tree showed (Trondheim-FSYNC run
+record r03). The requested heights are listed below. Each macro's top edge
 lies 0.8 um above a multiple of 6.9 um, one global-routing cell of 15 met2
 tracks, which rounds every channel up.
 
 =========== ========== ========== ==================================================
 Channel     Requested  Height     Sized by
 =========== ========== ========== ==================================================
-South       40 um      42.58 um   Port-1 wiring of row D, pins below W2 and W3
-Central     440 um     445.96 um  Cells of capture, window, array, control and the
+South       62 um      63.28 um   Port-1 wiring of row D and the pins below W2 and
+                                  W3, on their way into the free slot
+Central     383 um     383.86 um  Cells of capture, window, array, control and the
                                   spill of confirmation
-North       40 um      45.76 um   Port-1 wiring of row C
-Score       90 um      94.06 um   Score cells and the routing of the score words
-Top         20 um      20.20 um   Port-1 ties of row A
+North       68 um      73.36 um   Port-1 wiring of row C, and the control and
+                                  status cells at the mouths of gaps 1 and 2
+Score       118 um     121.66 um  Score cells and the score words, sums and
+                                  best-offset buses that span the die
+Top         20 um      20.00 um   Unused port 1 of row A
 =========== ========== ========== ==================================================
 
 The central channel is wider than the 250 um first planned because the units
@@ -872,20 +876,24 @@ and south. The die is derived as follows:
   row forms beside them. A margin of 30.36 um on each side carries the wires
   of the macros' side pins, which gives 2,973.90 um.
 * Height. The four rows of macros and the five channels of section 11.2 give
-  a core of 851 rows (2,314.72 um). Margins of 10.88 um (4 rows) give
-  2,336.48 um.
-* Utilization. The placement at K = 16 that sized the floorplan holds
-  1,116,049 um2 of cells and taps: 870,850 um2 from synthesis, 115,076 um2
+  a core of 856 rows (2,328.32 um). Margins of 10.88 um (4 rows) give
+  2,350.08 um.
+* Utilization. The floorplan was first sized at K = 16, whose placement held
+  1,116,049 um2 of cells and taps (870,850 um2 from synthesis, 115,076 um2
   added by the scan swap, 33,090 um2 of taps and 97,033 um2 of repair, port
-  and scan buffers. At 56%
-  that needs 1.99 mm2 of free core. The width is fixed by the columns, so the
-  central channel takes what the other channels leave, and the core outside
-  the macros and halos is 1,980,824 um2 (56.3%).
+  and scan buffers), so that the central channel took what the other
+  channels left at 56%. At K = 12 the placement holds 1,042,415 um2 over
+  2,020,443 um2 of free core, 51.6%, below the 54% that the target allows.
+  The south, north and score channels were raised for routing (section
+  11.2), and each holds far less than 60% of cells, while the central
+  channel, at 55.7% at the first global placement, can give up little more
+  height. Reaching 56% needs another arrangement of the rows, which is open.
+  After routing, with the clock trees and repair, the figure is 56.7%.
 
-The die is 2,973.90 x 2,336.48 um (6.95 mm2), 1.27:1. It is squarer than the
-1.4:1 first planned, because the 56% utilization decides the height once the
-width is fixed by the four macro columns. The floorplan was sized at K = 16
-and is kept at K = 12, whose placement holds fewer cells (section 1).
+The die is 2,973.90 x 2,350.08 um (6.99 mm2), 1.27:1. It is squarer than the
+1.4:1 first planned. At the four macro columns that fix the width, 1.4:1
+would leave about 1.36 mm2 of free core, which the placed cells would fill
+to about 77%.
 
 11.4 Pins
 ---------

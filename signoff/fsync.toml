@@ -6,6 +6,10 @@
 include = "signoff/fsync.limits.toml"
 design  = "design.json"
 
+# Every tool's time-out, multiplied: at the default the RTL reader of the
+# rtl check had not finished the flat RTL after 15 minutes
+patience = 8
+
 # The layout's stage, without its suffix: the routed design by default, and
 # the placed one in CI (-D layout=build/phys/7_detail_place)
 [vars]
@@ -94,8 +98,8 @@ reason = "the status word is held in clk registers until acknowledged, and the h
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n"]
-to     = ["u_reset_core.*", "u_reset_core_cross.*", "u_reset_bus_cross.*"]
-reason = "rst_n asserts asynchronously and is released through fsync_reset_sync, on clk for the core and in each domain for the crossing logic"
+to     = ["u_reset_core.*", "u_reset_core_bus.*", "u_reset_core_cross.*", "u_reset_bus_cross.*"]
+reason = "rst_n asserts asynchronously and is released through fsync_reset_sync, on clk for the core, on hclk for the register slave's copy of the main reset, and in each domain for the crossing logic"
 
 [[crossing]]
 scheme = "reset"
@@ -103,3 +107,12 @@ modes  = ["func"]
 from   = ["hresetn"]
 to     = ["u_reset_core_cross.*"]
 reason = "the clk side of the crossing logic takes its copy of hresetn through its own fsync_reset_sync"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register has a field in write-data bits 13 to 15 or 26 to 31, and the slave decodes a transfer from htrans[1] alone, which tells NONSEQ and SEQ from IDLE and BUSY"

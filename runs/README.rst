@@ -1,0 +1,165 @@
+==========================================================
+ Runs
+==========================================================
+
+1 Run table
+===========
+
+Each row is one run of the flow, with the commit of its RTL and flow. A run
+marked "trial" ran that commit with one flow change in a copy of flow/; its
+record says which change, and the change was not committed.
+Slack is at the slow corner (ss, 100 C, 1.60 V) in the functional mode, from
+the flow's own report of the stage reached: ideal clocks at placement,
+propagated clocks from the clock tree on, extracted parasitics after the
+detailed route. Hold is at the slow and fast corners. Banned cells are the
+kit update's families (delay gates, x1 clock buffers and inverters, a2bb2o,
+o2bb2a, and the clock delay buffers) in the run's netlist.
+
+The table lists the runs that decided something, failed ones included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Commit
+     - Stage reached
+     - WNS / TNS (ns)
+     - Hold ss / ff (ns)
+     - Overflow (tracks)
+     - Router DRC
+     - Util.
+     - Cells placed (no taps)
+     - Banned
+   * - 1
+     - 7c9b9cd
+     - placement, K = 16
+     - missed (r01)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 84,951
+     - n/a
+   * - 2
+     - 7c9b9cd
+     - placement, K = 12
+     - missed (r01)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 78,449
+     - n/a
+   * - 3
+     - 0ed19d0
+     - placement, K = 12
+     - -0.24 / -1.12
+     - n/a
+     - n/a
+     - n/a
+     - 55.6 %
+     - 79,245
+     - 0
+   * - 4
+     - 2a1b1b9
+     - GDS, K = 16
+     - -2.47 / -606
+     - 0.32 / 0.08
+     - 0
+     - 0
+     - 56.7 %
+     - 85,745
+     - 56
+   * - 5
+     - b4cbd73
+     - global route (r03, 14 runs)
+     - not timed
+     - n/a
+     - 4,600 to 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 6
+     - trial
+     - detailed route, first K = 12, before the scan and decoder fixes
+     - -0.85 / -27.3
+     - 0.33 / 0.04
+     - 18
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - 7
+     - trial
+     - repair on the global routes
+     - -0.45 / -1.1
+     - 0.42 / 0.09
+     - 18
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - 8
+     - trial
+     - repair on the routed design
+     - stopped
+     - n/a
+     - n/a
+     - did not converge
+     - n/a
+     - n/a
+     - n/a
+   * - 9
+     - trial
+     - repair on the global routes, with the scan fix
+     - not reached
+     - n/a
+     - 5
+     - 24, and 20 antennas
+     - n/a
+     - n/a
+     - 0
+   * - 10
+     - c5901f7
+     - GDS, K = 12
+     - -1.53 / -3.85
+     - 0.36 / 0.05
+     - 5
+     - 0
+     - 56.7 %
+     - 79,340
+     - 0
+   * - 11
+     - trial
+     - repair on the routed design
+     - stopped
+     - n/a
+     - n/a
+     - 1,364
+     - n/a
+     - n/a
+     - n/a
+
+Utilization follows the specification's definition (cells and taps over the
+core outside the macros and their halos; fill left out after routing). Run 4
+placed 85,745 cells of a K = 16 netlist; its 56 banned cells are
+clkdlybuf4s hold buffers, which were barred afterwards.
+
+2 Records
+=========
+
+The records below give the report lines, the cause and the decision.
+
+=========================  ===================================================
+ Record                     Subject
+=========================  ===================================================
+ r01_candidates.rst         First synthesis and the choice of CANDIDATES (runs 1, 2)
+ r02_placed.png             Picture of run 3
+ r03_channels.rst           Channel heights for routing at K = 12 (run 5)
+ r04_score_port1.rst        Score probe moved to port 0 (runs 4 and 6)
+ r05_shift_hold.rst         Decoder outputs in the shift mode
+ r06_routed.rst             Routed timing, repairs and the sign-off run (runs 6 to 11)
+ r06_routed.png             Picture of run 10
+ signoff.csv                Figures of the whole sign-off run, written by the sign-off command
+=========================  ===================================================
