@@ -92,7 +92,7 @@ help:
 	@echo "make xcheck           four-state reset check of the RTL outputs"
 	@echo "make scan-sim         scan shift simulation of the placed netlist"
 	@echo "make equiv            equivalence of the routed netlist with the RTL"
-	@echo "make signoff-quick    sign-off lock, design and bench (MUTANTS=1 adds mutants)"
+	@echo "make signoff-quick    sign-off lock, design, bench and coverage (MUTANTS=1 adds mutants)"
 	@echo "make signoff-routed   sign-off layout and timing checks on the routed design"
 	@echo "make signoff          GDS, hand-off views, own checks and the whole sign-off run"
 	@echo "make ci               the CI sequence, timed step by step"
@@ -240,7 +240,7 @@ equiv: $(PHYSICAL_DIR)/$(lastword $(ROUTE_STAGES)).odb $(NETLIST)
 
 MUTANTS ?= 1
 comma := ,
-SIGNOFF_QUICK := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+SIGNOFF_QUICK := lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 # Reference model self-check, and the committed vectors against a fresh run
 model:
