@@ -71,8 +71,16 @@ failed read::
       fail unlisted/func: 2 crossings with no [[crossing]] entry:
         rst_n (asynchronous) to u_reset_core_bus.second_stage (hclk)
 
-Every other check that ran passed, gatesim, equiv, lvs, routing, antenna,
-power, ir, sdc and constrained among them (the full list is in section 4).
+The rtl check ended in an error: its RTL readers had not finished after 15
+minutes, and a later run of it alone was killed for memory (11 to 14 GB for
+each of its two readers). Mutants stood open as listed. Every other check
+that ran passed, among them gatesim, equiv, lvs, drc (the kit's KLayout deck,
+density not checked), routing, antenna, power (278 mW), ir, sdc, constrained
+and goals (pass_cycles 1,024). The verdict line read::
+
+    SIGNOFF FAIL fsync (not signed off): 22 passed; failed: rtl, structure,
+    crossings, slack, clocks, electrical; open: mutants; not applicable:
+    frozen, rebuilt, levels, faults, record
 The structure and crossings misses were configuration gaps: the unread inputs
 are write-data bits that no register field uses and htrans[0], and the
 reset synchronizer of the register slave's copy of rst_n was missing from
@@ -80,11 +88,12 @@ the reset crossing's list. Both were added to signoff/fsync.toml after the
 run, which was not repeated. The timing and electrical misses stand in
 signoff/pending with their causes.
 
-4 Checks of the run
-===================
+4 Figures
+=========
 
-The run's verdict and the state of each check are in runs/signoff.csv and
-in the README of the repository.
+The run wrote its figures to runs/signoff.csv (--record): setup slack
+-1.87 ns, worst hold slack -2.11 ns (the shift-mode decoder outputs), power
+278 mW, 64,090 synthesized cells, die 6.99 mm2.
 
 5 Unchecked
 ===========
