@@ -81,6 +81,7 @@ and goals (pass_cycles 1,024). The verdict line read::
     SIGNOFF FAIL fsync (not signed off): 22 passed; failed: rtl, structure,
     crossings, slack, clocks, electrical; open: mutants; not applicable:
     frozen, rebuilt, levels, faults, record
+
 The structure and crossings misses were configuration gaps: the unread inputs
 are write-data bits that no register field uses and htrans[0], and the
 reset synchronizer of the register slave's copy of rst_n was missing from
