@@ -72,8 +72,10 @@ failed read::
         rst_n (asynchronous) to u_reset_core_bus.second_stage (hclk)
 
 The rtl check ended in an error: its RTL readers had not finished after 15
-minutes, and a later run of it alone was killed for memory (11 to 14 GB for
-each of its two readers). Mutants stood open as listed. Every other check
+minutes. A run of it alone beside a CI run was killed for memory (11 to 14
+GB for each of its two readers). Run alone on an idle machine with patience
+8, it passed in 2,327 s, with 251 of 52,968 compare points resting on
+20,000 random cycles rather than a proof. Mutants stood open as listed. Every other check
 that ran passed, among them gatesim, equiv, lvs, drc (the kit's KLayout deck,
 density not checked), routing, antenna, power (278 mW), ir, sdc, constrained
 and goals (pass_cycles 1,024). The verdict line read::
@@ -99,6 +101,6 @@ The run wrote its figures to runs/signoff.csv (--record): setup slack
 5 Unchecked
 ===========
 
-The run after the configuration fixes was not made, so structure and
+The whole run after the configuration fixes was not made, so structure and
 crossings are not yet seen to pass. The repairs on the routed design were
 stopped or failed, so no run reached GDS with setup met.
