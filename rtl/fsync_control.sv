@@ -271,9 +271,12 @@ module fsync_control (
             array_enable <= state_next == SWEEP;
             confirm_enable <= (state_next == LOAD) | (state_next == CONFIRM);
             locked <= state_next == LOCKED;
+            // A try left early stops behind the clock gate and runs on in the
+            // next LOAD, so confirmation owns the window only from the second
+            // CONFIRM cycle, when its start has flushed that stale try
             case (state_next)
                 SWEEP: window_owner <= OWNER_SWEEP;
-                CONFIRM: window_owner <= OWNER_CONFIRM;
+                CONFIRM: window_owner <= (state == CONFIRM) ? OWNER_CONFIRM : OWNER_CAPTURE;
                 default: window_owner <= OWNER_CAPTURE;
             endcase
         end
