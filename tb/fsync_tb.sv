@@ -1412,9 +1412,39 @@ module fsync_tb;
         fail($sformatf("STATUS.TRIES reached %0d, expected 1", track.tries_max));
     endtask
 
+    // START, or STOP and then START, a set number of cycles into the try of
+    // case iter8; the new acquisition must lock as a fresh one
+    static task restart_in_confirm(int delay, bit with_stop);
+      string commands;
+      commands = with_stop ? "STOP and START" : "START";
+      set_phase($sformatf("case iter8, %s %0d cycles into CONFIRM", commands, delay));
+      load_case("iter8");
+      configure_case();
+      irq_clear();
+      reg_write(ADDR_IRQ_ENABLE, 32'h7);
+      start_case();
+      stop_at_state = STATE_CONFIRM;
+      follow_case();
+      stop_at_state = -1;
+      wait_clk(delay);
+      status_read();
+      if (st.state != STATE_CONFIRM)
+        fail($sformatf("STATE %s %0d cycles into the try, expected CONFIRM", state_name(st.state), delay));
+      if (with_stop)
+        stop_engine();
+
+      set_phase("case iter8 after the restart");
+      start_case();
+      follow_case();
+      if (track.locked)
+        check_lock(0);
+    endtask
+
     static task test_iterations();
       watchdog_cycles = 500000;
-      run_case("iter8", 0);
+      restart_in_confirm(20000, 1'b0);
+      stop_engine();
+      restart_in_confirm(35000, 1'b1);
       stop_engine();
       run_case("iter1", 0);
     endtask
