@@ -2165,6 +2165,10 @@ module fsync_tb;
         repeat (k) @(posedge hclk);
       end
       #(hclk_period_ns * 0.3);
+      pulse_reset(main_reset);
+    endtask
+
+    static task pulse_reset(bit main_reset);
       if (main_reset)
         pulse_rst_n(reset_min_ns());
       else
@@ -2329,6 +2333,43 @@ module fsync_tb;
         fail($sformatf("alignment %0d after a LOAD at offset %0d", decoder_align, word[12:0]));
     endtask
 
+    // dec_fail while locked, then a reset k clk cycles later, inside the
+    // UNLOCK handshake. The reset may drop the UNLOCK but must invent no
+    // event, and hresetn drops every pending one.
+    static task unlock_reset_trial(bit main_reset, int k);
+      logic [2:0] events;
+      irq_clear();
+      reg_write(ADDR_IRQ_ENABLE, 32'h0);
+      events_forbidden = main_reset ? (EVENT_LOCK | EVENT_ACQ_FAIL) : 3'b111;
+      lock_dropped();
+      fork
+        pulse_dec_fail();
+        begin
+          wait_clk(k);
+          #(clk_period_ns * 0.4);
+          pulse_reset(main_reset);
+        end
+      join
+      // rst_n ends at any hclk phase here, so the first access after it is
+      // left to the bus process's own edge
+      if (!main_reset)
+        access_after_reset(main_reset);
+      recover_after_reset(main_reset);
+      for (int i = 0; i < 20; i++) begin
+        irq_read(events);
+        status_read();
+      end
+      if (main_reset && st.state != STATE_IDLE)
+        fail($sformatf("STATE %s after rst_n, expected IDLE", state_name(st.state)));
+      if (!main_reset && st.state inside {STATE_IDLE, STATE_LOCKED})
+        fail($sformatf("STATE %s after dec_fail and hresetn, expected a new acquisition", state_name(st.state)));
+      if (!main_reset)
+        command(COMMAND_STOP);
+      run_known = 1'b0;
+      irq_clear();
+      watch_phantoms(20);
+    endtask
+
     // Lock on the scores case with a shorter sweep; the score banks then hold
     // the range's scores of that snapshot count
     static task lock_scores(int first, int last, int snapshots);
@@ -2440,6 +2481,16 @@ module fsync_tb;
       set_phase("lock after both resets");
       lock_scores(2, 2, 1);
       probe_pass(2);
+
+      // Each reset inside an UNLOCK handshake, with a new lock between
+      set_phase("rst_n inside an UNLOCK handshake");
+      unlock_reset_trial(1'b1, 6);
+      set_phase("lock after rst_n");
+      lock_scores(2, 2, 1);
+      set_phase("hresetn inside an UNLOCK handshake");
+      unlock_reset_trial(1'b0, 12);
+      set_phase("lock after hresetn");
+      lock_scores(2, 2, 1);
 
       // STOP gives one UNLOCK, then hresetn alone with the engine idle
       set_phase("STOP before hresetn");
