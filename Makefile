@@ -261,9 +261,12 @@ signoff-routed: $(FINAL_GDS)
 	signoff run $(SIGNOFF_TOML) --only $(SIGNOFF_ROUTED) --out build/signoff-routed
 
 # The whole sign-off on the routed design, and the project's own checks
+# The whole run at eight jobs was stopped by the out-of-memory killer (45 GB)
+SIGNOFF_JOBS ?= 4
+
 signoff: $(FINAL_GDS) handoff
 	$(MAKE) --no-print-directory check-routed scan-sim equiv xcheck
-	signoff run $(SIGNOFF_TOML) --record
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --record
 
 # -----------------------------------------------------------------------------
 # Bench

@@ -57,13 +57,22 @@ set_max_transition 0.5 [current_design]
 source /opt/signoff/sdc.tcl
 set clk_mean [at_mean_arrival clk]
 
-set clk_inputs [get_ports {dmd_valid dmd_llr* dec_fail scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_inputs [get_ports {dmd_valid dmd_llr* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$clk_mean -max 10.0 $clk_inputs
 set_input_delay {*}$clk_mean -min 0.0  $clk_inputs
 
-set clk_outputs [get_ports {dec_valid dec_llr* dec_start scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$clk_mean -max 10.0 $clk_outputs
 set_output_delay {*}$clk_mean -min 0.0  $clk_outputs
+
+# The decoder's clock reaches it with none of our insertion, so its budgets
+# count from the clock pin in shift as in the functional mode
+set_input_delay  -clock clk -max 10.0 [get_ports dec_fail]
+set_input_delay  -clock clk -min 0.0  [get_ports dec_fail]
+
+set decoder_outputs [get_ports {dec_valid dec_llr* dec_start}]
+set_output_delay -clock clk -max 10.0 $decoder_outputs
+set_output_delay -clock clk -min 0.0  $decoder_outputs
 
 # -----------------------------------------------------------------------------
 # hclk: AHB-Lite slave, status and one scan chain

@@ -45,3 +45,9 @@ limit that does not follow the specification: the decoder samples dec_* on
 the pin's clock in every mode, so its shift budget should count from the pin
 as the functional one does. No layout change can meet the limit as written
 while the tree is deeper than the functional budget leaves.
+
+The limits now time dec_* in the shift mode against the clock pin, with 10 ns
+in and out, and fsync_shift.sdc counts their budgets from the pin. On the
+layout of run 17 the sign-off slack check then passed output hold in the
+shift mode at every corner (worst 0.60 ns at ff, on scan_out[3]), and the
+pending row was removed.

@@ -75,7 +75,7 @@ serves six registers at (1300, 1307).
  Run    Change (trial unless committed)              Flow setup      Sign-off setup  Limit misses ss
 =====  ===========================================  ==============  ==============  ===============
  12     repair in rounds on run 10's routed design   +0.306          +0.098          875
-        (laypnr's routed repair), scan enable free
+        (the routed repair), scan enable free
  13     timing repair after the tree moves no cell   stopped: global route overflowed by 768 tracks
  14     registers held in place during that repair   -1.40           not run         not run
         (17,009 buffers), then 12's repair            (rounds undone)

@@ -64,7 +64,17 @@ modes = ["func"]
 output_ns = [0.0, 9.0]
 load_ff = 10
 
-# Scan shift: every timed port
+# Scan shift: the decoder port keeps its pin timing, as its clock is the pin's
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+against = "pin"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# Scan shift: every other timed port
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -81,3 +91,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles"
 max = 1024
+
+# Outline from 56% starting utilization: 1.04 mm2 of placed cells and taps
+# (K = 12) over 1.86 mm2 of free core, with the macros, halos and margins of
+# the floorplan (4.97 mm2), gives about 6.83 mm2; 1% above that at most
+[[goal]]
+figure = "die_area_um2"
+max = 6900000
