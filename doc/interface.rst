@@ -293,10 +293,10 @@ accepted in every state.
 The fields of STATUS, BEST, LOCK_OFFSET, PASS_CYCLES and PROBE_DATA are
 copied from the main clock domain continuously, a new copy every 7 to 8
 hclk cycles at the nominal clocks. STATUS.VALID reads 0 after either reset
-until the first copy has arrived. STATUS.PASS shows the last
-pass of the previous sweep until the first pass of a new sweep starts, after
-the preload. PROBE_DATA.DONE reads 0 from the PROBE write until the second
-status copy taken after CMD_BUSY has fallen, about 25 to 40 hclk cycles
+until the first copy has arrived. STATUS.PASS takes PASS_FIRST when a
+sweep starts, ahead of its preload, steps by one as each pass but the last
+ends, and keeps the last pass until the next sweep starts. PROBE_DATA.DONE
+reads 0 from the PROBE write until the second status copy taken after CMD_BUSY has fallen, about 25 to 40 hclk cycles
 after the write, so that a copy taken before the probe acted never shows
 DONE. STATUS.TRIES is cleared by a restart and by the first LOAD after a
 sweep, and after ACQ_FAIL it keeps CONFIRM_TRIES until the next sweep ends.
