@@ -296,9 +296,9 @@ hclk cycles at the nominal clocks. STATUS.VALID reads 0 after either reset
 until the first copy has arrived. STATUS.PASS takes PASS_FIRST when a
 sweep starts, ahead of its preload, steps by one as each pass but the last
 ends, and keeps the last pass until the next sweep starts. PROBE_DATA.DONE
-reads 0 from the PROBE write until the second status copy taken after CMD_BUSY has fallen, about 25 to 40 hclk cycles
-after the write, so that a copy taken before the probe acted never shows
-DONE. STATUS.TRIES is cleared by a restart and by the first LOAD after a
+reads 0 from the PROBE write until the second status copy taken after
+CMD_BUSY has fallen, about 25 to 40 hclk cycles after the write, so that
+a copy taken before the probe acted never shows DONE. STATUS.TRIES is cleared by a restart and by the first LOAD after a
 sweep, and after ACQ_FAIL it keeps CONFIRM_TRIES until the next sweep ends.
 STATUS.ITERATIONS is updated at the end of every try, cleared by START and
 by dec_fail, and kept over the restart that follows ACQ_FAIL.
