@@ -22,6 +22,25 @@ set congestion_file [file join $results_dir 9_global_route_congestion.rpt]
 file delete $congestion_file
 global_route -allow_congestion -verbose -congestion_report_file $congestion_file
 
+# -----------------------------------------------------------------------------
+#  Repair on the global routes
+# -----------------------------------------------------------------------------
+
+# Slew, load and timing repair on wires as routed, with incremental routes of
+# the nets that change. The scan enable and scan outputs are repaired too,
+# with their case analysis taken off before the estimate.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -global_routing
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+
 # The gap west of S5, from the two macros' facing edges
 lassign $score_gap_macros west_name east_name
 set west_box [[find_instance $west_name] getBBox]
@@ -57,6 +76,10 @@ set summary [open [file join $results_dir 9_global_route.rpt] w]
 puts $summary "layer adjustments    $route_adjustments"
 puts $summary [format "score gap            %.2f %.2f %.2f %.2f um" {*}$score_gap]
 puts $summary "overflow             $overflow tracks, $gap_overflow in the score gap"
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -global_routing
+puts $summary "slew and load misses $electrical_before before the repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load after (scan enable free)"
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 close $summary
 if {$overflow > $overflow_limit || $gap_overflow > 0} {
   error "global route overflows by $overflow tracks ($gap_overflow in the score gap); see $congestion_file"
