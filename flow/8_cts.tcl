@@ -103,6 +103,38 @@ set leaf [odb::dbInst_create [block] $buffer_master decoder_clock_leaf]
 [$leaf findITerm X] connect $decoder_net
 $leaf setLocation $centre_x $centre_y
 $leaf setPlacementStatus PLACED
+# -----------------------------------------------------------------------------
+#  Macro clock leaves
+# -----------------------------------------------------------------------------
+
+# A leaf that drives an SRAM clock pin besides registers takes at least the
+# macro leaf buffer: a clkbuf_2 with S3's clock pin and three registers gave
+# those registers 209 ps of clock slew at tt after routing (run 55).
+set leaf_strengths {}
+foreach drive {1 2 4 8 16} {
+  dict set leaf_strengths sky130_fd_sc_hd__clkbuf_$drive $drive
+}
+regexp {_(\d+)$} $macro_leaf_buffer -> macro_leaf_drive
+set macro_leaf_master [[ord::get_db] findMaster $macro_leaf_buffer]
+foreach net [[block] getNets] {
+  if {![string match "${clock_leaf_prefix}*" [$net getName]]} {
+    continue
+  }
+  set drives_macro 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set drives_macro 1
+    }
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [master_of $driver]
+  if {$drives_macro && [dict exists $leaf_strengths $master] &&
+      [dict get $leaf_strengths $master] < $macro_leaf_drive} {
+    $driver swapMaster $macro_leaf_master
+    puts $report [format "upsized %-24s %s to %s" [$driver getName] $master $macro_leaf_buffer]
+  }
+}
+
 global_connect
 detailed_placement
 

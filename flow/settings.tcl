@@ -233,6 +233,9 @@ set decoder_buffer     sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_prefix  clknet_leaf_
 set clock_sink_reach   150.0
 
+# Least drive of a leaf buffer that clocks an SRAM
+set macro_leaf_buffer  sky130_fd_sc_hd__clkbuf_8
+
 # Most insertion at the branch's registers, slow corner, in ns
 set decoder_insertion  2.0
 
