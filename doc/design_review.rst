@@ -8,7 +8,9 @@ Trondheim-FSYNC design review
 The plan was reviewed before any design work by reviewers who had only the
 statement of work and the plan, and each finding below was shown with a
 failing case. A second reading of the plan found the cases DR-13 to DR-17,
-and the first routed layouts the cases DR-18 to DR-20.
+and the first routed layouts the cases DR-18 to DR-20. A reviewer who had
+only the statement of work and the specification read the floorplan of
+section 11 and found DR-21 to DR-38 (FR-1 to FR-18 of that reading).
 Every finding led to the fix given, which the Trondheim-FSYNC specification
 includes, and the table names the test or run that covers it.
 
@@ -198,6 +200,123 @@ includes, and the table names the test or run that covers it.
        miss output hold by up to 2.6 ns at ss. Delay that meets it breaks
        the functional budget, which counts from the clock pin.
      - Medium
-     - None in the layout. The shift budget of dec_* should count from the
-       clock pin, as the functional one does; the miss is listed as open.
-     - Sign-off slack, output hold in the shift mode.
+     - The shift budget of dec_* counts from the clock pin, as the
+       functional one does.
+     - Sign-off slack, output hold in the shift mode (passes at every
+       corner on run 17).
+   * - DR-21
+     - The specification gave the 60% density limit, said the free slot and
+       four gap rows exceed it, and said the floorplan check holds them to it,
+       so the check fails on the specification's own figures.
+     - High
+     - The text now says the floorplan check fails there and lists it as open.
+     - Floorplan check, channel density (open, signoff/pending).
+   * - DR-22
+     - The channel densities could not be reproduced from the stated areas, and
+       the cell table and the densities come from different stages.
+     - Medium
+     - Density is defined as the floorplan check's figure (cells and taps over
+       row area at the first global placement); the cell table names its stage
+       and run.
+     - Floorplan check output of run 55.
+   * - DR-23
+     - No overflow was given for the floorplan as built.
+     - Medium
+     - Section 11.4 gives run 55's overflow after the repair (112 tracks, limit
+       150).
+     - 9_global_route.rpt of run 55.
+   * - DR-24
+     - The gap width is not derived from the nets that cross it, gap D1 carries
+       341 nets against about 307 usable tracks, and section 5.2 still argued
+       from 60 um gaps.
+     - Medium
+     - Section 11.3 says how the nets were counted (the cells on the macro
+       edges included); section 5.2 argues from the present gaps. The width
+       itself comes from the outline.
+     - Open: no count of the gap's own tracks against its nets.
+   * - DR-25
+     - The channel heights are not derived from cells and nets; at 60% the
+       central channel's cells would need 317 um, not 301.
+     - Medium
+     - Section 11.4 derives the 537 um of channels from the die goal and states
+       that the central channel is sized short on purpose, its spill going to
+       the north channel, the slot and the gap rows.
+     - Open: no net count against tracks for the south and score channels.
+   * - DR-26
+     - Section 11.1 said the sweep reads port 0 and port 1 serves the head fill
+       and term reads, while section 4.2 reads run words 4 to n - 1 on port 1.
+     - Medium
+     - Section 11.1 corrected.
+     - Reading of sections 4.2 and 11.1.
+   * - DR-27
+     - The nets table left out the pass sums, the pass-through to the decoder
+       pins and the clock trunks.
+     - Medium
+     - Rows added for the pass sums and the pass-through; the trunks are
+       described in the text.
+     - Section 11.1.
+   * - DR-28
+     - The die area is not reconciled with the statement of work's estimate of
+       about 6 mm2.
+     - Medium
+     - Section 11.5 gives the macros' 4.27 mm2 and their halos' 0.52 mm2
+       against the estimate's 3.8 mm2.
+     - Section 11.5.
+   * - DR-29
+     - Utilization is taken after the placement's repair, not at the start.
+     - Medium
+     - Section 11.5 says so; the figure of synthesis and taps alone is not
+       given.
+     - Open.
+   * - DR-30
+     - The register slave's bus was given as 44 nets, too few for a 32-bit AHB-
+       Lite slave.
+     - Medium
+     - Corrected to the 90 bus and status pins.
+     - Section 11.1 and the pin order.
+   * - DR-31
+     - The gap rows meant for repair buffers hold 71,000 um2 of cells, only
+       about 11,000 of them buffers and taps, so the repairs find little room.
+     - Medium
+     - Stated in section 11.5. Soft blockages over the gap rows were tried and
+       made the global route worse (run 34).
+     - Open.
+   * - DR-32
+     - The top channel has no row but was given a density.
+     - Low
+     - Its density is given as n/a.
+     - Section 11.4.
+   * - DR-33
+     - The slot width was given as 827 um; it is 822.02 um between the halos.
+     - Low
+     - Corrected.
+     - Section 11.2.
+   * - DR-34
+     - The unit cell counts of section 1 sum to 70,717, not the 70,193 stated.
+     - Low
+     - Not corrected: the counts come from the first synthesis, whose report
+       was not read again.
+     - Open.
+   * - DR-35
+     - About 81 met5 straps of each net, not 85; the met4 strap pitch does not
+       divide the column pitch, so each gap has its own strap layout.
+     - Low
+     - Count corrected. The strap layout per gap is left as it is.
+     - Sign-off ir check.
+   * - DR-36
+     - The side pins of the macros and the 30.36 um margin are not derived.
+     - Low
+     - Section 11.2 names the side pins; the margin is not derived.
+     - Open.
+   * - DR-37
+     - The clock pin's distances are not given.
+     - Low
+     - Not changed.
+     - Open.
+   * - DR-38
+     - The reason for the 0.8 um offset above the 6.9 um grid is not given in
+       section 11.
+     - Low
+     - Not changed: the reason stands in the flow settings (global-route cell
+       of 15 met2 tracks).
+     - Open.

@@ -6,7 +6,7 @@ Trondheim-FSYNC integration
 =======
 
 Trondheim-FSYNC is delivered as one hard block, fsync, on sky130hd, with an
-outline of 2,973.90 x 2,336.48 um. It stands between the demodulator, which
+outline of 3,100.86 x 2,216.80 um. It stands between the demodulator, which
 drives its west edge, and the decoder, which takes its east edge across the
 die. The fabric bus, the status pins, the clocks, the resets and the scan
 ports are on the south edge. Signals inside the block use met1 to met4, and

@@ -80,7 +80,7 @@ Snapshots per acquisition                   1 to 4
 Confirmation iterations                     1 to 8 per try
 Confirmation tries                          1 to 15
 SRAM macros                                 15 of 512 x 32 bits
-Die                                         2,973.90 x 2,350.08 um
+Die                                         3,100.86 x 2,216.80 um
 =========================================== =================================
 
 2 Code
@@ -315,8 +315,9 @@ The pass sums leave the array one sum a cycle, with an index and a valid,
 for a buffer of K + 15 sums of 14 bits beside the score banks, indexed by
 the slot of each offset in the pass's score words. For a pass whose last
 term is presented in cycle T, the sum of candidate k arrives in cycle
-T + 16 + k. Twelve parallel sums would need about 180 tracks through one
-60 um gap between macros, which offers about 120 usable ones.
+T + 16 + k. Twelve parallel sums would need about 180 more tracks through
+one column gap between macros, whose busiest gaps already carry 300 nets or
+more (section 11.3).
 
 A pass then reads and writes every score word that its valid offsets touch,
 once each, in the order read, register, add, write. These are the words
@@ -618,7 +619,7 @@ under 2.0 ns at ss, which leaves about 0.05 ns for the wire to the pin. A
 balanced tree from a clock pin 2.1 mm away reaches 2.8 ns or more, so the
 east flops take a short, early branch of the tree, built for them and
 clocked apart for pin timing, and the clock pin stands about 1.4 mm from
-them (section 11.4).
+them (section 11.6).
 
 dec_fail arrives 6.5 ns after the clock at the pin and is registered at the
 east pins. It has more than 3 ns of setup slack and needs hold delay at the
@@ -787,121 +788,219 @@ issues one:
 11 Floorplan
 ============
 
-11.1 Macro arrangement
+11.1 Data flow
+--------------
+
+The floorplan follows the data. Capture takes the stream at the west pins
+and writes all four window banks through port 0. The sweep reads every
+window bank on both ports each cycle, the run's first words on port 0 and
+words 4 to n - 1 and the head fill on port 1 (section 4.2), and port 1 also
+serves the confirmation's term reads. The window logic aligns the words and
+feeds the check-node array. The array's pass sums reach the score unit, one sum a
+cycle, and the score unit reads and writes the eight score banks through
+port 0. Confirmation reads and writes the window banks and its own three
+message banks, and the decoder output flops stand at the east pins.
+Control, sweep and the register slave exchange a few hundred signals with
+every unit, and the register slave talks to the 90 AHB-Lite and status pins
+on the south edge. The nets between units, counted on the netlist before
+layout (the register slave's from its pin list), are listed below. The clock
+trunks rise from the south pins through gap D2 and spread from the central
+channel.
+
+============================== ======= ==========================================
+Units                          Nets    Where they cross
+============================== ======= ==========================================
+Window to check-node array     382     Central channel
+Window and confirmation        about   Central channel, free slot, gap D1
+                               300
+Window to its four banks       484     Central channel (port 0), gaps C0 and D0
+                                       to the north and south channels (port 1)
+Confirmation to its banks      359     Central channel, free slot, south channel
+Sweep to window                119     Free slot, central channel
+Control, sweep, status link    about   North channel, gaps B0 and B1
+and score unit                 190
+Register slave to the pins     90      Gap D0, then gap C0 or the free slot, between
+                                       the south pins and the north channel
+Array to score unit            20      Gaps C0 and B0 (the pass sums and their index)
+Capture to the decoder pins    about   Central channel, west to east
+                               30
+Score unit to its eight banks  632     Score channel
+============================== ======= ==========================================
+
+11.2 Macro arrangement
 ----------------------
 
 The macros measure 683.1 x 416.54 um, with port 0 on the south edge and
-port 1 on the north edge in R0. They stand in four columns and four rows,
-placed so that every port faces the channel of the logic that uses it. The
-rows are listed below from south to north.
+port 1 on the north edge in R0, and the port-0 and port-1 address and
+enable pins on the west and east edges. They stand in four columns and four
+rows, placed so that every port 0 faces the channel of the logic that uses
+it. The rows are listed below from south to north.
 
 ===== ======================== =========== ==================================================
 Row   Macros, west to east     Orientation Facing channel
 ===== ======================== =========== ==================================================
-D     W2, W3, free slot, M2    MX          Port 0 up into the central channel, port 1 down
+D     W2, W3, M0, M2           MX          Port 0 up into the central channel, port 1 down
                                            into the south channel
-C     W0, W1, M0, M1           R0          Port 0 down into the central channel, port 1 up
+C     W0, W1, free slot, M1    R0          Port 0 down into the central channel, port 1 up
                                            into the north channel
 B     S4, S5, S6, S7           MX          Port 0 up into the score channel
 A     S0, S1, S2, S3           R0          Port 0 down into the score channel
 ===== ======================== =========== ==================================================
 
-The free slot stands in column 2, beside W3, rather than at the east end,
-so that the buses between the window and the confirmation unit stay short.
+The free slot stands in row C, column 2. There it joins the central channel
+to the north channel over 822.02 um of rows, where the cells of control, sweep
+and the status link gather between the score unit and the central units,
+and the window and confirmation spill into it from below. With the slot in
+row D, column 2, the global route after its repair overflowed by 203 to
+8,332 tracks over seven draws of the placer, and with the slot in row C by
+112 to 538 over five, lower on each of the five draws tried on both
+(Trondheim-FSYNC run record r09). The slot stays in column 2, beside the
+window, so that the buses between the window and confirmation stay short.
 The macros are placed at the origins below (lower left corner, um).
 
 ===== ========= ========= ========= ========= =========
 Row   y         Column 0  Column 1  Column 2  Column 3
 ===== ========= ========= ========= ========= =========
-D     74.16     30.36     773.72    free      2,260.44
-C     874.56    30.36     773.72    1,517.08  2,260.44
-B     1,364.46  30.36     773.72    1,517.08  2,260.44
-A     1,902.66  30.36     773.72    1,517.08  2,260.44
+D     67.26     30.36     816.04    1,601.72  2,387.40
+C     784.86    30.36     816.04    free      2,387.40
+B     1,267.86  30.36     816.04    1,601.72  2,387.40
+A     1,778.46  30.36     816.04    1,601.72  2,387.40
 ===== ========= ========= ========= ========= =========
 
-11.2 Channels
+11.3 Column gaps
+----------------
+
+The column pitch is 785.68 um, a whole number (854) of met4 pitches, which
+leaves gaps of 102.58 um between the macros of a row. A gap carries about
+220 met2 and 110 met4 tracks upright, less the met4 straps of the grid. The
+halo is 33.12 um on the east and west sides of every macro, so each gap
+keeps 36.34 um of rows (79 sites) in its middle, where the repairs put the
+buffers of the nets that cross it. The nets that the global route takes
+through the middle of each gap are listed below (Trondheim-FSYNC run record
+r09, run 55). The count takes every net whose upright global route crosses
+the gap's mid-height within the gap's width, the global-routing cells on the
+macro edges included, so it can exceed the tracks of the gap alone. Gaps C1
+and C2 open into the free slot.
+
+===== ======= ======= ======= =====================================================
+Row   Gap 0   Gap 1   Gap 2   Main traffic
+===== ======= ======= ======= =====================================================
+A     1       2       1       None (port 1 of row A is unused)
+B     106     158     20      Pass sums, score reads and writes for control and
+                              the status link, and best-offset results
+C     302     slot    slot    Port 1 of W0 and W1, the array's path to the score
+                              gap, and the register slave's bus
+D     232     341     148     Port 1 of W2, W3, M0 and M2, the bus pins, and the
+                              clock trunk from the south pins
+===== ======= ======= ======= =====================================================
+
+At the gaps of 60.26 um used before, with no rows, the same nets left the
+router no place for a repeater outside the north channel, and a net from
+the north channel to the score channel was routed 3,020 um long over a
+460 um span round the crowded mouth of gap 2 (Trondheim-FSYNC run record
+r07). The wider gaps also bring the outline to 1.4:1.
+
+11.4 Channels
 -------------
 
-The central channel follows the data from west to east. Capture stands at
-the west pins, the window read registers and run alignment between W0/W1 and
-W2/W3, the lanes, adder tree and pass accumulators beside them, and the
-decoder output flops at the east pins. Port 1 read data of the window banks
-reach the read registers through the gaps beside W1 and W3. The confirmation
-unit fills the free slot of row D, between W3 and M2 and across the central
-channel from M0 and M1, and spills into the central channel. The score
-channel holds the score read registers, adders and best-offset logic, fed
-one sum a cycle through the gap west of S5. The fabric and scan pins stand
-on the south edge below W2 and W3. The register slave, the crossings and
-control are left to the placer, which seats them in the central channel near
-its middle, because control talks to every unit.
+Each channel is sized from the cells placed in it and from the wiring that
+must pass it, and is judged on the global routes after their repair. The
+die-area goal of the specification, 6.9 mm2 at about 1.4:1, leaves 537 um
+of channels over the four macro rows. The central channel holds the units
+that face it on both sides, and at 60% its 542,000 um2 of run 55 would need
+317 um. It was given 301 um, so that about 385,000 um2 of cells, the spill
+of the central units among them, stand in the north channel, the free slot
+and the gap rows. The cells of each unit by place, at the detailed
+placement of run 55 (thousands of um2, cells and taps), are listed below.
 
-Each channel is sized from the cells placed in it, at no more than 60% local
-density at the first global placement, and from the wiring that must pass
-it, as the global route after the clock tree showed (Trondheim-FSYNC run
-record r03). The requested heights are listed below. Each macro's top edge
-lies 0.8 um above a multiple of 6.9 um, one global-routing cell of 15 met2
-tracks, which rounds every channel up.
+================= ====== ======= ===== ====== ====== ====== =======
+Unit              South  Central Slot  North  Score  Gaps   Total
+================= ====== ======= ===== ====== ====== ====== =======
+Capture           0      7       1     6      0      0      14
+Window            9      169     62    2      0      7      248
+Check-node array  4      122     0     15     1      29     172
+Score accumulator 0      0       0     0      63     6      70
+Confirmation      14     175     103   20     0      11     323
+Sweep scheduler   0      0       37    12     0      2      51
+Control           0      0       2     3      1      1      6
+Register slave    0      0       2     13     1      4      19
+Buffers, taps     9      70      24    13     18     11     143
+Total             36     542     230   84     84     71     1,047
+================= ====== ======= ===== ====== ====== ====== =======
 
-=========== ========== ========== ==================================================
-Channel     Requested  Height     Sized by
-=========== ========== ========== ==================================================
-South       62 um      63.28 um   Port-1 wiring of row D and the pins below W2 and
-                                  W3, on their way into the free slot
-Central     383 um     383.86 um  Cells of capture, window, array, control and the
-                                  spill of confirmation
-North       68 um      73.36 um   Port-1 wiring of row C, and the control and
-                                  status cells at the mouths of gaps 1 and 2
-Score       118 um     121.66 um  Score cells and the score words, sums and
-                                  best-offset buses that span the die
-Top         20 um      20.00 um   Unused port 1 of row A
-=========== ========== ========== ==================================================
+The heights are listed below. Each macro's top edge lies 0.8 um above a
+multiple of 6.9 um, one global-routing cell of 15 met2 tracks, which rounds
+every channel up.
 
-The central channel is wider than the 250 um first planned because the units
-in it are larger than estimated (section 1). At K = 16 and after the scan swap
-the check array takes about 0.23 mm2, the window 0.27 mm2 and confirmation
-0.33 mm2, and the free slot offers about 0.31 mm2 of rows.
+=========== ========== ========== ======== ===================================================
+Channel     Requested  Height     Density  Sized by
+=========== ========== ========== ======== ===================================================
+South       50 um      56.38 um   21 %     Port-1 wiring of W2, W3, M0 and M2, and the bus
+                                           and scan pins below W2 and W3
+Central     300 um     301.06 um  57 %     Cells of capture, window, array and confirmation
+North       66 um      66.46 um   53 %     Port-1 wiring of W0, W1 and M1, and the cells of
+                                           the register slave and control at the slot
+Score       90 um      94.06 um   31 %     Score cells, and the score words, sums and
+                                           best-offset wires that span the die
+Top         10 um      10.92 um   n/a      Halo of row A alone, no row: port 1 of row A
+                                           is unused
+=========== ========== ========== ======== ===================================================
 
-11.3 Die size
+The central channel gave up 83 um of its former 384 um. Density is the
+floorplan check's figure: cells and taps over the row area of the box at
+the first global placement. Run 55's global route after its repair
+overflowed by 112 tracks, under the flow's limit of 150, which the detailed
+router then cleared (Trondheim-FSYNC run record r09).
+
+Seating units by placement regions was tried and failed at the global
+route: the register slave beside the south bus pins (829 to 29,649 tracks
+of overflow over six trials), the score unit fenced into the score channel
+as well (3,075), the port-1 read registers at their pins with control and
+sweep in a box of the central channel (17,770 and 35,542), and the
+check-node array in the west of the central channel (562,553 and 586,004). Every hard region left the units outside
+it less room than the placer's own arrangement, and soft blockages over the
+gap rows pushed their cells into the channels (3,043). None is used. The
+register slave therefore stands in the north channel at the slot, where
+its status and command links meet control and the score unit, and its 44
+bus nets cross rows C and D to the south pins (Trondheim-FSYNC run record
+r09).
+
+11.5 Die size
 -------------
 
 Utilization is the placed standard-cell area, taps included, over the core
-area outside the macros and their halos. The halo is 30.13 um east and west,
-half the gap between columns, so the gaps carry wires only, and 10 um north
-and south. The die is derived as follows:
+area outside the macros and their halos. The halo is 33.12 um east and west
+and 10 um north and south. The die is derived as follows:
 
-* Width. The column pitch is 743.36 um, the macro width and a 60.26 um gap,
-  a whole number (808) of met4 pitches so that every column sees the same
-  tracks. The core is 3 x 743.36 + 683.1 = 2,913.18 um wide (6,333 sites),
+* Width. The core is 3 x 785.68 + 683.1 = 3,040.14 um wide (6,609 sites),
   with the outer macros flush with its west and east edges so that no short
   row forms beside them. A margin of 30.36 um on each side carries the wires
-  of the macros' side pins, which gives 2,973.90 um.
-* Height. The four rows of macros and the five channels of section 11.2 give
-  a core of 856 rows (2,328.32 um). Margins of 10.88 um (4 rows) give
-  2,350.08 um.
-* Utilization. The floorplan was first sized at K = 16, whose placement held
-  1,116,049 um2 of cells and taps (870,850 um2 from synthesis, 115,076 um2
-  added by the scan swap, 33,090 um2 of taps and 97,033 um2 of repair, port
-  and scan buffers), so that the central channel took what the other
-  channels left at 56%. At K = 12 the placement holds 1,042,415 um2 over
-  2,020,443 um2 of free core, 51.6%, below the 54% that the target allows.
-  The south, north and score channels were raised for routing (section
-  11.2), and each holds far less than 60% of cells, while the central
-  channel, at 55.7% at the first global placement, can give up little more
-  height. Reaching 56% needs another arrangement of the rows, which is open.
-  After routing, with the clock trees and repair, the figure is 56.7%.
+  of the macros' side pins, which gives 3,100.86 um.
+* Height. The four rows of macros and the five channels of section 11.4
+  give a core of 807 rows (2,195.04 um). Margins of 10.88 um (4 rows) give
+  2,216.80 um.
+* Utilization. The placement of run 55 holds 1,047,354 um2 of cells and taps
+  over 1,882,141 um2 of free core, 55.6%, within the target of 56% +/- 2.
+  The figure is taken after the placement's repair and port buffers, so the
+  netlist of synthesis and the taps alone start lower.
 
-The die is 2,973.90 x 2,350.08 um (6.99 mm2), 1.27:1. It is squarer than the
-1.4:1 first planned. At the four macro columns that fix the width, 1.4:1
-would leave about 1.36 mm2 of free core, which the placed cells would fill
-to about 77%.
+The die is 3,100.86 x 2,216.80 um (6.874 mm2), 1.40:1, within the goal of
+6.9 mm2. The statement of work's first estimate of about 6 mm2 took the
+macros at about 3.8 mm2; the 15 macros measure 4.27 mm2, and their halos
+0.52 mm2. Every channel keeps its density at the first global placement
+under 60%. The free slot (62.4%) and four of the gap rows (60.0 to 71.3%)
+are over that figure, and the floorplan check, which holds every box to
+it, fails there (section 14.3). The gap rows hold 71,000 um2 of cells, of
+which about 11,000 are buffers and taps, so the repairs find little room
+in them.
 
-11.4 Pins
+11.6 Pins
 ---------
 
 The demodulator pins are on the west edge and the decoder pins on the east
 edge, both centred on the central channel. The clock pin clk and rst_n are
-on the south edge below the gap between the free slot and M2, so that the
-main trunk rises through that gap to the central channel. hclk, hresetn and
+on the south edge below the gap between M0 and M2, so that the main trunk
+rises through that gap to the central channel. hclk, hresetn and
 the AHB-Lite, status and scan pins are on the south edge below W2 and W3.
 The pin order and layers are given in the Trondheim-FSYNC integration notes,
 section 2.
@@ -921,10 +1020,10 @@ that the analysis sees the drop along the whole strap.
 Static IR drop must stay within 2% of 1.8 V (36 mV) on each rail, with 6 mW
 taken for each macro. The met5 straps are sized as follows. The block's
 estimate at the typical corner with an activity of 0.1 is 226 mW, 90 mW of
-it in the macros, so about 126 mA flow in each rail. The core holds about 85
+it in the macros, so about 126 mA flow in each rail. The core holds about 81
 met5 straps of each net, so a strap carries about 1.5 mA, drawn along its
 length and fed at both ends. Its resistance end to end is
-0.0285 x 2,973.9 / 3.2 = 26.5 ohm, and its middle drops 1.5 mA x 26.5 / 8,
+0.0285 x 3,100.9 / 3.2 = 27.6 ohm, and its middle drops 1.5 mA x 27.6 / 8,
 about 5 mV. That leaves about 31 mV for the met4 straps, the rails and the
 vias. The flow's estimate on a placement at K = 16 is 0.77% on VPWR and 0.68%
 on VGND. These figures rest on the typical-only SRAM view and an assumed

@@ -231,6 +231,47 @@ The table lists the runs that decided something, failed ones included.
      - n/a
      - n/a
 
+   * - 21 to 54
+     - trial
+     - global route (floorplan trials, runs/r09_floorplan.rst)
+     - see record
+     - see record
+     - 23 to 586,004
+     - n/a
+     - 55.6 % (outline of run 55)
+     - n/a
+     - n/a
+   * - 55
+     - b89f28c
+     - routed, repaired, GDS
+     - +0.038 (flow), +0.046 (sign-off)
+     - 0.41 / 0.11
+     - 112 (global route), 0 (detailed)
+     - 0
+     - 55.6 % (62.1 % routed)
+     - 91,693 placed cells after routing
+     - 0
+   * - 56
+     - 8dd974f
+     - routed, repaired, GDS
+     - +0.202 (flow)
+     - 0.39 / 0.11
+     - 144 (global route), 0 (detailed)
+     - 0
+     - 55.6 %
+     - n/a
+     - 0
+   * - 57, 58
+     - trial
+     - repair on run 55's routed design with margins (r09)
+     - -0.034, +0.035 (flow)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+
 Utilization follows the specification's definition (cells and taps over the
 core outside the macros and their halos; fill left out after routing). Run 4
 placed 85,745 cells of a K = 16 netlist; its 56 banned cells are
@@ -254,5 +295,8 @@ The records below give the report lines, the cause and the decision.
  r07_eco.rst                Repair on the routed design, clock sinks, limits (runs 12 to 20)
  r07_routed.png             Picture of run 17
  r07_signoff.txt            Excerpt of the whole sign-off run on run 17
+ r08_stale_try.rst          Stale confirmation try after an early exit (RTL fix)
+ r09_floorplan.rst          Floorplan from the data flow (runs 21 to 58)
+ r09_routed.png             Picture of run 56
  signoff.csv                Figures of the whole sign-off run on run 17, written by the sign-off command
 =========================  ===================================================
