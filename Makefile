@@ -264,9 +264,15 @@ signoff-routed: $(FINAL_GDS)
 # The whole run at eight jobs was stopped by the out-of-memory killer (45 GB)
 SIGNOFF_JOBS ?= 4
 
+# Each own check runs and reports; a failed one fails the target after the
+# sign-off run, which runs whatever they gave
 signoff: $(FINAL_GDS) handoff
-	$(MAKE) --no-print-directory check-routed scan-sim equiv xcheck
-	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --record
+	@failed=""; \
+	for check in check-routed scan-sim equiv xcheck; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Bench
