@@ -298,5 +298,6 @@ The records below give the report lines, the cause and the decision.
  r08_stale_try.rst          Stale confirmation try after an early exit (RTL fix)
  r09_floorplan.rst          Floorplan from the data flow (runs 21 to 58)
  r09_routed.png             Picture of run 56
- signoff.csv                Figures of the whole sign-off run on run 17, written by the sign-off command
+ r09_signoff.txt            Excerpt of make signoff on a clean checkout of 0bfa9e6 (run 56)
+ signoff.csv                Figures of the whole sign-off run on run 56, written by the sign-off command
 =========================  ===================================================
