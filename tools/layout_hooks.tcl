@@ -22,8 +22,10 @@ proc hook_clock_tree_synthesis {max_skew args} {
 # round repairs setup, hold, slew and capacitance on extracted parasitics,
 # routes the changed nets in detail, extracts again, and is undone if it
 # brought router or antenna violations or lost more than it won. Every
-# round extracts with one rules file.
+# round extracts with one rules file. laypnr's -more_rounds adds rounds that
+# aim at slew and load limits alone (up to 14 for each); its default three
+# rounds ended with pins still over their limits (runs/r10_limits.rst).
 proc hook_repair_routed {setup_margin hold_margin rules_file} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules_file]
+    -extract_args [list -ext_model_file $rules_file] -more_rounds
 }
