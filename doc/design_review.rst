@@ -294,9 +294,10 @@ includes, and the table names the test or run that covers it.
    * - DR-34
      - The unit cell counts of section 1 sum to 70,717, not the 70,193 stated.
      - Low
-     - Not corrected: the counts come from the first synthesis, whose report
-       was not read again.
-     - Open.
+     - The table now gives the unit counts of the K = 12 netlist of the
+       RTL as built (64,020 cells, 17,340 registers), which sum to the stated
+       total; the first synthesis's unit counts were not kept.
+     - Section 1, from the netlist's cells by instance.
    * - DR-35
      - About 81 met5 straps of each net, not 85; the met4 strap pitch does not
        divide the column pitch, so each gap has its own strap layout.
@@ -317,6 +318,6 @@ includes, and the table names the test or run that covers it.
      - The reason for the 0.8 um offset above the 6.9 um grid is not given in
        section 11.
      - Low
-     - Not changed: the reason stands in the flow settings (global-route cell
-       of 15 met2 tracks).
-     - Open.
+     - Section 11.4 now gives the reason that the flow settings give: the
+       global-routing cells along a pin edge lose little capacity to the macro.
+     - Section 11.4.

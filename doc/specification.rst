@@ -29,34 +29,36 @@ The first placement at K = 16 held 84,951 cells without taps and macros, and
 the placement at K = 12 holds 78,449, beside 26,447 taps and the 15 macros.
 
 The block contains the units below, one module or more each. The cell counts
-are those of the first synthesis of the whole block, which was made at
-K = 16, at the slow corner and without the macros.
+are those of the synthesized netlist at K = 12 (RTL of commit 1ba111b), at the
+slow corner and without the macros, as `make synth` prints them by instance;
+the top level counts its own cells, the two clock gates and the reset
+synchronizers.
 
 ================== =================== ================================================== =======
 Unit               Module              Function                                           Cells
 ================== =================== ================================================== =======
-Capture            fsync_capture       Input registers, position counter, snapshot            922
+Capture            fsync_capture       Input registers, position counter, snapshot            932
                                        writes, confirmation load, pass-through to the
                                        decoder with realignment and start flag
-Sweep scheduler    fsync_sweep         Pass, group and term counters, offset table, run     3,792
+Sweep scheduler    fsync_sweep         Pass, group and term counters, offset table, run     4,473
                                        and head-fill addresses, wrap masks
-Window             fsync_window        Four banks, read registers, run alignment, head     19,542
+Window             fsync_window        Four banks, read registers, run alignment, head     17,613
                                        buffer, posterior read and write paths
-Check-node array   fsync_check_array   32 x K lanes, wrap select, group adder tree,        17,461
+Check-node array   fsync_check_array   32 x K lanes, wrap select, group adder tree,        13,232
                                        pass accumulators
-Score accumulator  fsync_score         Score read-modify-write, best offset, probe          4,596
-Confirmation       fsync_confirm       Layered normalized min-sum, message banks,         22,651
+Score accumulator  fsync_score         Score read-modify-write, best offset, probe          4,316
+Confirmation       fsync_confirm       Layered normalized min-sum, message banks,         21,784
                                        syndrome, edge check
-Control            fsync_control       Acquisition state machine, lock, restart              422
-Register slave     fsync_regs          AHB-Lite slave, registers, interrupt, crossings        753
-Top level          fsync               Reset synchronizers, port buffers, glue                578
+Control            fsync_control       Acquisition state machine, lock, restart              449
+Register slave     fsync_regs          AHB-Lite slave, registers, interrupt, crossings        843
+Top level          fsync               Reset synchronizers, port buffers, glue                378
 ================== =================== ================================================== =======
 
-The whole block came to 70,193 cells and 18,443 registers at K = 16. K = 12
-was then chosen, and the block synthesizes to 63,835 cells and 17,059
-registers. The window holds more than its share because the head buffer
-alone is 16 x (30 + 2K) x 4 flops (3,968 at K = 16 and 3,456 at K = 12), each
-with a write and shift multiplexer. Synthesis uses no cell that the kit
+The units sum to 64,020 cells, 17,340 of them registers. The first synthesis,
+at K = 16, came to 70,193 cells and 18,443 registers, before K = 12 was
+chosen; its unit counts were not kept. The window holds more than its share
+because the head buffer alone is 16 x (30 + 2K) x 4 flops (3,968 at K = 16
+and 3,456 at K = 12), each with a write and shift multiplexer. Synthesis uses no cell that the kit
 update bans (section 13.5).
 
 Every kit cell that the RTL names stands behind a wrapper: fsync_sram (the
@@ -929,8 +931,9 @@ Total             36     542     230   84     84     71     1,047
 ================= ====== ======= ===== ====== ====== ====== =======
 
 The heights are listed below. Each macro's top edge lies 0.8 um above a
-multiple of 6.9 um, one global-routing cell of 15 met2 tracks, which rounds
-every channel up.
+multiple of 6.9 um, one global-routing cell of 15 met2 tracks, so that the
+global-routing cells along a pin edge lose little of their capacity to the
+macro; this rounds every channel up.
 
 =========== ========== ========== ======== ===================================================
 Channel     Requested  Height     Density  Sized by
