@@ -43,10 +43,25 @@ report_state "Routed, before the repair"
 # Each round repairs, routes, extracts and is undone if it lost more than it
 # won. The slow rules serve every round; sign-off's extraction read long
 # nets up to 10% heavier than the flow's, hence the setup margin.
+#
+# The scan enable is left free, so that its buffer tree, constant in the
+# functional mode, gets its slews repaired too (sign-off reads slews in both
+# modes), and the repair aims at tighter slew and read-pin load limits than
+# the SDC's, for the same reason as the setup margin. Both hold for this
+# session only; the counts after it are against these tighter limits, and
+# the finish stage reports against the SDC's.
+unset_case_analysis [get_ports $scan_enable_port]
+set_max_transition $eco_slew_limit [current_design]
+set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] \
+  -filter "direction == output"]
+if {[llength $sram_outputs] == 0} {
+  error "no SRAM output pin found for the read-pin load limit"
+}
+set_max_capacitance $eco_read_pin_load $sram_outputs
 hook_repair_routed $eco_setup_margin $hold_margin [format $rc_rules_file max]
 
 extract_corners [file join $results_dir 11_eco_after]
-report_state "After the timing repair"
+report_state "After the timing repair (slew at most $eco_slew_limit ns, SRAM read pins at most [expr {1000 * $eco_read_pin_load}] fF)"
 
 # -----------------------------------------------------------------------------
 #  Checks

@@ -259,6 +259,16 @@ set hold_margin        0.1
 # its setup slack 0.32 ns better (-1.55 against -1.87 ns, run 10).
 set eco_setup_margin   0.3
 
+# Limits that the repair on the routed design aims at, below the SDC's 0.5 ns
+# slew limit and the SRAM read pins' 27.56 fF load limit. Sign-off's
+# extraction read the nets that stayed closest to a limit heavier than the
+# flow's: slews up to 11 % slower (0.531 against 0.477 ns), and an SRAM read
+# net 25 % heavier (29.69 against 23.78 fF), most of it coupling. Aiming at
+# 0.45 ns and no load target left 2 slew pins (0.515 ns) and 1 read pin over
+# at sign-off; 0.42 ns and 20 fF left none (runs/r10_limits.rst).
+set eco_slew_limit     0.42
+set eco_read_pin_load  0.020
+
 # -----------------------------------------------------------------------------
 #  Routing
 # -----------------------------------------------------------------------------

@@ -271,6 +271,16 @@ The table lists the runs that decided something, failed ones included.
      - n/a
      - n/a
      - n/a
+   * - 59 to 65
+     - trial
+     - repair stage on run 56's routed design, for slew and load limits (r10)
+     - -2.52 to +0.203 (flow); +0.136 to +0.190 (sign-off)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 Utilization follows the specification's definition (cells and taps over the
 core outside the macros and their halos; fill left out after routing). Run 4
@@ -299,5 +309,6 @@ The records below give the report lines, the cause and the decision.
  r09_floorplan.rst          Floorplan from the data flow (runs 21 to 58)
  r09_routed.png             Picture of run 56
  r09_signoff.txt            Excerpt of make signoff on a clean checkout of 0bfa9e6 (run 56)
+ r10_limits.rst             Slew and load limits in the repair stage (runs 59 to 65)
  signoff.csv                Figures of the whole sign-off run on run 56, written by the sign-off command
 =========================  ===================================================
