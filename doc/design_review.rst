@@ -265,9 +265,10 @@ includes, and the table names the test or run that covers it.
    * - DR-29
      - Utilization is taken after the placement's repair, not at the start.
      - Medium
-     - Section 11.5 says so; the figure of synthesis and taps alone is not
-       given.
-     - Open.
+     - Section 11.5 says so, and now gives the figures of synthesis and taps
+       alone (44.2%) and after the scan swap (49.9%) beside the placed 55.6%;
+       the die goal counts the placed cells and taps.
+     - Section 11.5, from the stage databases of run 56.
    * - DR-30
      - The register slave's bus was given as 44 nets, too few for a 32-bit AHB-
        Lite slave.

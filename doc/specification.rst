@@ -984,8 +984,11 @@ and 10 um north and south. The die is derived as follows:
   2,216.80 um.
 * Utilization. The placement of run 55 holds 1,047,354 um2 of cells and taps
   over 1,882,141 um2 of free core, 55.6%, within the target of 56% +/- 2.
-  The figure is taken after the placement's repair and port buffers, so the
-  netlist of synthesis and the taps alone start lower.
+  The figure is taken after the placement's repair and port buffers. On
+  the same floorplan (run 56), the netlist of synthesis and the taps alone
+  hold 831,422 um2 (44.2%), and 939,960 um2 (49.9%) once the flops are
+  swapped for scan flops; the repair and port buffers of the placement add
+  the rest.
 
 The die is 3,100.86 x 2,216.80 um (6.874 mm2), 1.40:1, within the goal of
 6.9 mm2. The statement of work's first estimate of about 6 mm2 took the
