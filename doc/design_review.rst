@@ -313,8 +313,9 @@ includes, and the table names the test or run that covers it.
    * - DR-37
      - The clock pin's distances are not given.
      - Low
-     - Not changed.
-     - Open.
+     - Section 11.6 now gives the places of clk and rst_n against gap D2 and
+       the trunk's rise to the central channel.
+     - Section 11.6, from the placed layout of run 56.
    * - DR-38
      - The reason for the 0.8 um offset above the 6.9 um grid is not given in
        section 11.

@@ -1006,7 +1006,11 @@ in them.
 The demodulator pins are on the west edge and the decoder pins on the east
 edge, both centred on the central channel. The clock pin clk and rst_n are
 on the south edge below the gap between M0 and M2, so that the main trunk
-rises through that gap to the central channel. hclk, hresetn and
+rises through that gap to the central channel. The gap (D2) spans x =
+2,284.82 to 2,387.40 um; clk stands at x = 2,340.71 um and rst_n at
+2,331.51 um, 4.6 um either side of its centre, and the trunk rises
+483.80 um from the die edge to the top of row D, where the central channel
+begins (pin and macro places of run 56). hclk, hresetn and
 the AHB-Lite, status and scan pins are on the south edge below W2 and W3.
 The pin order and layers are given in the Trondheim-FSYNC integration notes,
 section 2.
