@@ -281,6 +281,16 @@ The table lists the runs that decided something, failed ones included.
      - n/a
      - n/a
      - n/a
+   * - 66 to 69
+     - trial
+     - global route, placement density and end overflow (r10)
+     - not timed
+     - n/a
+     - 184 to 4,164 (after the repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Utilization follows the specification's definition (cells and taps over the
 core outside the macros and their halos; fill left out after routing). Run 4
@@ -309,6 +319,6 @@ The records below give the report lines, the cause and the decision.
  r09_floorplan.rst          Floorplan from the data flow (runs 21 to 58)
  r09_routed.png             Picture of run 56
  r09_signoff.txt            Excerpt of make signoff on a clean checkout of 0bfa9e6 (run 56)
- r10_limits.rst             Slew and load limits in the repair stage (runs 59 to 65)
+ r10_limits.rst             Slew and load limits in the repair stage, channel density (runs 59 to 69)
  signoff.csv                Figures of the whole sign-off run on run 56, written by the sign-off command
 =========================  ===================================================

@@ -1,6 +1,6 @@
-==========================================================
- r10  Slew and load limits on the routed design (runs 59 to 65)
-==========================================================
+============================================================
+ r10  Slew and load limits, channel density (runs 59 to 69)
+============================================================
 
 1 Cause
 =======
@@ -110,3 +110,52 @@ A weakness stays: the margins rest on two layouts (runs 56 and 60) and on
 the nets that were nearest a limit there. Another layout may put a net
 further from the flow's reading, so each rebuilt layout is checked by
 sign-off's electrical check, and not by the flow's count.
+
+4 Channel density at the first global placement
+===============================================
+
+The floorplan check holds every channel and gap box to 60% at the first
+global placement (the specification, section 11.5), and run 56 missed it in
+the free slot (62.4%) and four gap boxes (60.0 to 71.3%). Its placement log
+shows why: the placement's target density is 0.60, and the placer raised it
+to 0.6632 and then 0.7233 (GPL-0079) as its routability passes swelled the
+cells in crowded bins, and the gap rows, where the crossing nets pass, took
+the most.
+
+Four trials ran stages 5 to 9 on run 56's scan-swapped database
+(4_scan_swap of commit 0bfa9e6) with one change to the global placement,
+each in a copy of flow/, and were judged by the floorplan check on their
+global placement and by the global route after its repair (overflow limit
+150 tracks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 30 28
+
+   * - Run
+     - Change to the global placement
+     - Densest boxes
+     - Global route after the repair
+   * - 66
+     - placement ends at 5% overflow, not 10%
+     - row B gap 713 71.1%, row D gap 713 68.7%, slot 62.3%
+     - 244 tracks, 36 slew misses; stopped
+   * - 67
+     - placement ends at 3% overflow
+     - 71.4%, 68.9%, slot 62.3%
+     - 184 tracks, 52 slew and 2 load misses; stopped
+   * - 68
+     - density held at 0.60 while cells swell
+     - four boxes at 60.1 to 60.7%, slot 57.4%
+     - 4,164 tracks, 80 slew misses; stopped
+   * - 69
+     - density held at 0.62 while cells swell
+     - four boxes at 60.9 to 62.1%
+     - 1,579 tracks, 81 slew and 2 load misses; stopped
+
+How far the placement spreads does not change the gaps (runs 66, 67).
+Holding the density brings the boxes to within 0.7 points of the limit, but
+the swelling cells then crowd the channel mouths and the global route
+overflows by 10 to 30 times run 56's 144 tracks (runs 68, 69). None of the
+four is kept; the channel density stays open in signoff/pending, with these
+trials beside the three of record r09.
