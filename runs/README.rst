@@ -291,6 +291,16 @@ The table lists the runs that decided something, failed ones included.
      - n/a
      - n/a
      - n/a
+   * - 70
+     - db395ae
+     - routed, repaired with the limits of r10, GDS
+     - +0.201 (flow), +0.190 (sign-off)
+     - 0.40 / 0.11
+     - 144 (global route), 0 (detailed)
+     - 0
+     - 55.6 %
+     - n/a
+     - 0
 
 Utilization follows the specification's definition (cells and taps over the
 core outside the macros and their halos; fill left out after routing). Run 4
@@ -320,5 +330,7 @@ The records below give the report lines, the cause and the decision.
  r09_routed.png             Picture of run 56
  r09_signoff.txt            Excerpt of make signoff on a clean checkout of 0bfa9e6 (run 56)
  r10_limits.rst             Slew and load limits in the repair stage, channel density (runs 59 to 69)
- signoff.csv                Figures of the whole sign-off run on run 56, written by the sign-off command
+ r10_routed.png             Picture of run 70
+ r10_signoff.txt            Excerpt of make signoff on a clean checkout of db395ae (run 70)
+ signoff.csv                Figures of the whole sign-off run on run 70, written by the sign-off command
 =========================  ===================================================

@@ -1,15 +1,15 @@
 name,figure,value
 fsync,bench_pass_cycles,1024
-fsync,cell_area_um2,1.14647e+06
+fsync,cell_area_um2,1.16509e+06
 fsync,core_area_um2,6.67323e+06
 fsync,die_area_um2,6.87399e+06
 fsync,excepted_endpoints,666
 fsync,exceptions,18
-fsync,hold_slack_ns,0.089769
+fsync,hold_slack_ns,0.090205
 fsync,max_delays_ns,30
 fsync,period_ns,10
-fsync,power_mw,281.332
-fsync,setup_slack_ns,0.181618
+fsync,power_mw,282.51
+fsync,setup_slack_ns,0.189641
 fsync,synth_cells,64005
 fsync,timed_endpoints,96727
-fsync,wire_length_um,6.42064e+06
+fsync,wire_length_um,6.43793e+06
