@@ -308,8 +308,10 @@ includes, and the table names the test or run that covers it.
    * - DR-36
      - The side pins of the macros and the 30.36 um margin are not derived.
      - Low
-     - Section 11.2 names the side pins; the margin is not derived.
-     - Open.
+     - Section 11.5 now counts the side pins that face each margin (at most
+       40 nets west, 24 east) against the margin's 99 vertical tracks; how
+       the figure itself was first chosen is not recorded.
+     - Section 11.5, from the SRAM's LEF and the macro places of run 70.
    * - DR-37
      - The clock pin's distances are not given.
      - Low

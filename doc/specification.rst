@@ -977,8 +977,15 @@ and 10 um north and south. The die is derived as follows:
 
 * Width. The core is 3 x 785.68 + 683.1 = 3,040.14 um wide (6,609 sites),
   with the outer macros flush with its west and east edges so that no short
-  row forms beside them. A margin of 30.36 um on each side carries the wires
-  of the macros' side pins, which gives 3,100.86 um.
+  row forms beside them. A margin of 30.36 um (66 sites) on each side carries
+  the wires of the macros' side pins, which gives 3,100.86 um. The side pins
+  are on met3: 10 on a macro's west side (addr0[2] to addr0[8], csb0, web0,
+  clk0) and 6 on its east side (addr1[2] to addr1[6], csb1). The four macros
+  of column 0 face the west margin with their west sides and those of column
+  3 the east margin with their east sides (orientations N and FS), so at
+  most 40 and 24 nets run north or south in a margin to a channel. The
+  margin holds 66 met2 and 33 met4 tracks, more than twice the most nets.
+  How the figure of 30.36 um was first chosen is not recorded.
 * Height. The four rows of macros and the five channels of section 11.4
   give a core of 807 rows (2,195.04 um). Margins of 10.88 um (4 rows) give
   2,216.80 um.
