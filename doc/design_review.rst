@@ -233,7 +233,10 @@ includes, and the table names the test or run that covers it.
      - Section 11.3 says how the nets were counted (the cells on the macro
        edges included); section 5.2 argues from the present gaps. The width
        itself comes from the outline.
-     - Open: no count of the gap's own tracks against its nets.
+     - Open in part: section 11.3 now counts the routed nets inside each
+       gap's own width against its tracks (gap D1: 308 nets, 333 tracks at
+       the platform's pitches, run 70, scripts/gap_nets.py); the width still
+       comes from the outline, not from this count.
    * - DR-25
      - The channel heights are not derived from cells and nets; at 60% the
        central channel's cells would need 317 um, not 301.

@@ -896,6 +896,28 @@ D     232     341     148     Port 1 of W2, W3, M0 and M2, the bus pins, and the
                               clock trunk from the south pins
 ===== ======= ======= ======= =====================================================
 
+The routed layout shows how full each gap's own width is. The table below
+counts the nets whose routed met2 or met4 wire crosses the gap's
+mid-height between the two macros' edges, on the routed layout of run 70
+(scripts/gap_nets.py on its DEF). At the track pitches of the kit's
+platform the gap holds 222 met2 and 111 met4 tracks upright, 333 in all,
+before the grid's met4 straps. The detailed router spaced met4 wires 0.615 um apart in the
+gaps, closer than the 0.92 um track pitch, so met4 can carry more nets than
+it has tracks, as in gap D1.
+
+===== =================== =================== ===================
+Row   Gap 0 (met2, met4)  Gap 1 (met2, met4)  Gap 2 (met2, met4)
+===== =================== =================== ===================
+A     1 (0, 1)            2 (0, 2)            1 (1, 0)
+B     96 (58, 38)         134 (75, 59)        15 (8, 7)
+C     282 (175, 108)      slot                slot
+D     213 (124, 90)       308 (185, 123)      130 (71, 59)
+===== =================== =================== ===================
+
+Gap D1 is the fullest, at 308 nets against 333 tracks; the global route's
+count above (341) takes in the global-routing cells on the macro edges as
+well.
+
 At the gaps of 60.26 um used before, with no rows, the same nets left the
 router no place for a repeater outside the north channel, and a net from
 the north channel to the score channel was routed 3,020 um long over a

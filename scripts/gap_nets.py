@@ -1,0 +1,102 @@
+"""Count the routed nets that cross each column gap of the macro grid.
+
+Run in OpenROAD's Python:
+
+    openroad -python -exit scripts/gap_nets.py -- --def build/phys/final.def \
+        --lef TECH.lef --lef CELLS.lef --lef SRAM.lef
+
+A gap is the space between two macros of one row. A net counts for a gap
+when one of its routed met2 or met4 segments runs upright across the gap's
+mid-height between the two macros' edges. Supply nets are left out.
+"""
+
+import argparse
+import sys
+from collections import defaultdict
+
+import odb
+from openroad import Design, Tech
+
+UPRIGHT_LAYERS = ("met2", "met4")
+
+
+def parse_arguments():
+    argv = sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:]
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--lef", action="append", required=True, help="LEF, technology first")
+    return parser.parse_args(argv)
+
+
+def macro_rows(block, dbu):
+    """Macro boxes in microns, grouped by their lower edge."""
+    rows = defaultdict(list)
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            rows[box.yMin()].append((box.xMin() / dbu, box.xMax() / dbu, box.yMin() / dbu, box.yMax() / dbu))
+    if not rows:
+        sys.exit("gap_nets: no macro in the layout")
+    return [sorted(boxes) for _, boxes in sorted(rows.items())]
+
+
+def gap_probes(rows):
+    """(row index, gap index, x0, x1, y) for each pair of neighbouring macros."""
+    probes = []
+    for row_index, boxes in enumerate(rows):
+        for gap_index, (left, right) in enumerate(zip(boxes, boxes[1:])):
+            probes.append((row_index, gap_index, left[1], right[0], (left[2] + left[3]) / 2))
+    return probes
+
+
+def count_crossings(block, dbu, probes):
+    found = {probe[:2]: {layer: set() for layer in UPRIGHT_LAYERS} for probe in probes}
+    decoder = odb.dbWireDecoder()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        decoder.begin(wire)
+        previous = None
+        operation = decoder.next()
+        while operation != odb.dbWireDecoder.END_DECODE:
+            if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                             odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+                previous = None
+            elif operation in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                point = decoder.getPoint()
+                layer = decoder.getLayer().getName()
+                x, y = point[0] / dbu, point[1] / dbu
+                if previous is not None and layer in UPRIGHT_LAYERS and x == previous[0]:
+                    low, high = sorted((y, previous[1]))
+                    for row_index, gap_index, x0, x1, y_mid in probes:
+                        if x0 <= x <= x1 and low <= y_mid <= high:
+                            found[(row_index, gap_index)][layer].add(net.getName())
+                previous = (x, y)
+            operation = decoder.next()
+    return found
+
+
+def main():
+    arguments = parse_arguments()
+    tech = Tech()
+    for lef in arguments.lef:
+        tech.readLef(lef)
+    design = Design(tech)
+    design.readDef(arguments.def_file)
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    rows = macro_rows(block, dbu)
+    probes = gap_probes(rows)
+    found = count_crossings(block, dbu, probes)
+    print("row (south first)  gap  x0 um      x1 um      nets  met2  met4")
+    for row_index, gap_index, x0, x1, _ in probes:
+        layers = found[(row_index, gap_index)]
+        total = len(set().union(*layers.values()))
+        print(f"{row_index:<18d} {gap_index:<4d} {x0:<10.2f} {x1:<10.2f} {total:5d} "
+              f"{len(layers['met2']):5d} {len(layers['met4']):5d}")
+
+
+main()
