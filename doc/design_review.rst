@@ -244,7 +244,11 @@ includes, and the table names the test or run that covers it.
      - Section 11.4 derives the 537 um of channels from the die goal and states
        that the central channel is sized short on purpose, its spill going to
        the north channel, the slot and the gap rows.
-     - Open: no net count against tracks for the south and score channels.
+     - Open in part: section 11.4 now counts the routed nets along each
+       channel against its met1 and met3 tracks (run 70,
+       scripts/gap_nets.py; the score channel's fullest column carries 262
+       nets on 276 and 138 tracks); the heights still come from the die goal,
+       not from these counts.
    * - DR-26
      - Section 11.1 said the sweep reads port 0 and port 1 serves the head fill
        and term reads, while section 4.2 reads run words 4 to n - 1 on port 1.

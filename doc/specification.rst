@@ -971,6 +971,24 @@ Top         10 um      10.92 um   n/a      Halo of row A alone, no row: port 1 o
                                            is unused
 =========== ========== ========== ======== ===================================================
 
+The wires that run along each channel were counted on the routed layout
+of run 70 (scripts/gap_nets.py on its DEF): the nets whose met1 or met3
+wire crosses the middle of a macro column within the channel, here the
+fullest column of each, against the channel's met1 and met3 tracks at the
+platform's pitches (0.34 and 0.68 um) over the height between the macro
+edges (the south and top channels include the die margin). Met1 also
+carries the cells' rails and pins, so its tracks are not all free.
+
+=========== ========== ============== =================== =====================
+Channel     Height     Fullest column Nets (met1, met3)   Tracks (met1, met3)
+=========== ========== ============== =================== =====================
+South       67.26 um   1              79 (43, 36)         197, 98
+Central     301.06 um  1              787 (436, 354)      885, 442
+North       66.46 um   1              180 (103, 77)       195, 97
+Score       94.06 um   1              262 (149, 113)      276, 138
+Top         21.80 um   all            0                   n/a
+=========== ========== ============== =================== =====================
+
 The central channel gave up 83 um of its former 384 um. Density is the
 floorplan check's figure: cells and taps over the row area of the box at
 the first global placement. Run 55's global route after its repair

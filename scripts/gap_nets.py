@@ -1,4 +1,4 @@
-"""Count the routed nets that cross each column gap of the macro grid.
+"""Count the routed nets that cross each column gap and channel of the macro grid.
 
 Run in OpenROAD's Python:
 
@@ -7,7 +7,10 @@ Run in OpenROAD's Python:
 
 A gap is the space between two macros of one row. A net counts for a gap
 when one of its routed met2 or met4 segments runs upright across the gap's
-mid-height between the two macros' edges. Supply nets are left out.
+mid-height between the two macros' edges. A channel is the space between
+two rows of macros, or between a row and the die's edge; a net counts for
+a channel at a column when one of its met1 or met3 segments runs across
+the column's middle within the channel. Supply nets are left out.
 """
 
 import argparse
@@ -18,6 +21,7 @@ import odb
 from openroad import Design, Tech
 
 UPRIGHT_LAYERS = ("met2", "met4")
+LEVEL_LAYERS = ("met1", "met3")
 
 
 def parse_arguments():
@@ -49,8 +53,21 @@ def gap_probes(rows):
     return probes
 
 
-def count_crossings(block, dbu, probes):
+def channel_probes(rows, die_top):
+    """(channel index, column index, y0, y1, x) for each channel and column."""
+    edges = [0.0] + [y for boxes in rows for y in (boxes[0][2], boxes[0][3])] + [die_top]
+    columns = [(box[0] + box[1]) / 2 for box in rows[0]]
+    probes = []
+    for channel_index in range(len(rows) + 1):
+        y0, y1 = edges[2 * channel_index], edges[2 * channel_index + 1]
+        for column_index, x in enumerate(columns):
+            probes.append((channel_index, column_index, y0, y1, x))
+    return probes
+
+
+def count_crossings(block, dbu, probes, channels):
     found = {probe[:2]: {layer: set() for layer in UPRIGHT_LAYERS} for probe in probes}
+    across = {probe[:2]: {layer: set() for layer in LEVEL_LAYERS} for probe in channels}
     decoder = odb.dbWireDecoder()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
@@ -74,9 +91,14 @@ def count_crossings(block, dbu, probes):
                     for row_index, gap_index, x0, x1, y_mid in probes:
                         if x0 <= x <= x1 and low <= y_mid <= high:
                             found[(row_index, gap_index)][layer].add(net.getName())
+                if previous is not None and layer in LEVEL_LAYERS and y == previous[1]:
+                    low, high = sorted((x, previous[0]))
+                    for channel_index, column_index, y0, y1, x_mid in channels:
+                        if y0 <= y <= y1 and low <= x_mid <= high:
+                            across[(channel_index, column_index)][layer].add(net.getName())
                 previous = (x, y)
             operation = decoder.next()
-    return found
+    return found, across
 
 
 def main():
@@ -90,13 +112,21 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     rows = macro_rows(block, dbu)
     probes = gap_probes(rows)
-    found = count_crossings(block, dbu, probes)
+    channels = channel_probes(rows, block.getDieArea().yMax() / dbu)
+    found, across = count_crossings(block, dbu, probes, channels)
     print("row (south first)  gap  x0 um      x1 um      nets  met2  met4")
     for row_index, gap_index, x0, x1, _ in probes:
         layers = found[(row_index, gap_index)]
         total = len(set().union(*layers.values()))
         print(f"{row_index:<18d} {gap_index:<4d} {x0:<10.2f} {x1:<10.2f} {total:5d} "
               f"{len(layers['met2']):5d} {len(layers['met4']):5d}")
+    print()
+    print("channel (south first)  column  y0 um      y1 um      nets  met1  met3")
+    for channel_index, column_index, y0, y1, _ in channels:
+        layers = across[(channel_index, column_index)]
+        total = len(set().union(*layers.values()))
+        print(f"{channel_index:<22d} {column_index:<7d} {y0:<10.2f} {y1:<10.2f} {total:5d} "
+              f"{len(layers['met1']):5d} {len(layers['met3']):5d}")
 
 
 main()
