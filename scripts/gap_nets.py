@@ -101,6 +101,17 @@ def count_crossings(block, dbu, probes, channels):
     return found, across
 
 
+def print_table(heads, probes, counts, layer_names):
+    """One line for each probe: its place, the nets and the nets by layer."""
+    print(f"{heads[0]:<22} {heads[1]:<7} {heads[2]:<10} {heads[3]:<10} nets  "
+          + "  ".join(layer_names))
+    for first, second, low, high, _ in probes:
+        layers = counts[(first, second)]
+        total = len(set().union(*layers.values()))
+        by_layer = " ".join(f"{len(layers[name]):5d}" for name in layer_names)
+        print(f"{first:<22d} {second:<7d} {low:<10.2f} {high:<10.2f} {total:5d} {by_layer}")
+
+
 def main():
     arguments = parse_arguments()
     tech = Tech()
@@ -114,19 +125,8 @@ def main():
     probes = gap_probes(rows)
     channels = channel_probes(rows, block.getDieArea().yMax() / dbu)
     found, across = count_crossings(block, dbu, probes, channels)
-    print("row (south first)  gap  x0 um      x1 um      nets  met2  met4")
-    for row_index, gap_index, x0, x1, _ in probes:
-        layers = found[(row_index, gap_index)]
-        total = len(set().union(*layers.values()))
-        print(f"{row_index:<18d} {gap_index:<4d} {x0:<10.2f} {x1:<10.2f} {total:5d} "
-              f"{len(layers['met2']):5d} {len(layers['met4']):5d}")
+    print_table(("row (south first)", "gap", "x0 um", "x1 um"), probes, found, UPRIGHT_LAYERS)
     print()
-    print("channel (south first)  column  y0 um      y1 um      nets  met1  met3")
-    for channel_index, column_index, y0, y1, _ in channels:
-        layers = across[(channel_index, column_index)]
-        total = len(set().union(*layers.values()))
-        print(f"{channel_index:<22d} {column_index:<7d} {y0:<10.2f} {y1:<10.2f} {total:5d} "
-              f"{len(layers['met1']):5d} {len(layers['met3']):5d}")
-
+    print_table(("channel (south first)", "column", "y0 um", "y1 um"), channels, across, LEVEL_LAYERS)
 
 main()
