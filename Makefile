@@ -72,7 +72,7 @@ export LAYOUT_SDC     := $(abspath constraints/fsync_func.sdc)
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: help model views synth floorplan place route gds picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim equiv handoff check-routed signoff-routed signoff ci clean
+.PHONY: help model views synth floorplan place route gds picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim equiv handoff check-routed signoff-routed signoff ci clean eco check-eco check-eco-faults signoff-eco
 
 help:
 	@echo "make model            reference model self-check and the vectors against a fresh run"
@@ -95,6 +95,10 @@ help:
 	@echo "make signoff-quick    sign-off lock, design, bench and coverage (MUTANTS=1 adds mutants)"
 	@echo "make signoff-routed   sign-off layout and timing checks on the routed design"
 	@echo "make signoff          GDS, hand-off views, own checks and the whole sign-off run"
+	@echo "make eco              kit-update ECO on the routed design: rules, measure, repair, GDS"
+	@echo "make check-eco        no banned cell and no moved macro in the ECO database"
+	@echo "make check-eco-faults each ECO check fails on a bad input"
+	@echo "make signoff-eco      the whole sign-off run of the ECO level"
 	@echo "make ci               the CI sequence, timed step by step"
 
 # -----------------------------------------------------------------------------
@@ -169,6 +173,65 @@ $(FINAL_GDS): $(PHYSICAL_DIR)/$(lastword $(ROUTE_STAGES)).odb scripts/merge_gds.
 	tail -1 $(PHYSICAL_DIR)/merge_gds.log
 
 gds: $(FINAL_GDS)
+
+# -----------------------------------------------------------------------------
+# Kit-update ECO on the frozen database (level fsync_eco)
+# -----------------------------------------------------------------------------
+
+# The frozen database is the routed design above; the ECO reads it and writes
+# its own database, views and reports to ECO_DIR
+ECO_DIR    := build/eco
+ECO_FINAL  := $(ECO_DIR)/final_eco
+ECO_RULES  := $(ECO_DIR)/rules/rules.max.calibre
+ECO_TOML   := signoff/fsync_eco.toml
+ECO_COMMON := eco/common.tcl flow/corners.tcl $(FLOW_COMMON) $(ECO_RULES)
+KIT_RULES  := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%s.calibre
+eco_run = ECO_DIR=$(abspath $(ECO_DIR)) $(LAYOUT_RUN) -log $(ECO_DIR)/$(1).log eco/$(1).tcl > /dev/null \
+  || { tail -30 $(ECO_DIR)/$(1).log; exit 1; }
+
+# Extraction rules with the kit update's capacitance, from the installed kit
+$(ECO_RULES): scripts/kit_update_rules.py
+	python3 scripts/kit_update_rules.py --kit-rules '$(KIT_RULES)' --out $(ECO_DIR)/rules
+
+# The frozen database timed and checked under the kit update, before any change
+$(ECO_DIR)/measure.rpt: $(FINISHED) eco/measure.tcl $(ECO_COMMON)
+	$(call eco_run,measure)
+
+$(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v &: $(FINISHED) $(ECO_DIR)/measure.rpt eco/repair.tcl $(ECO_COMMON)
+	$(call eco_run,repair)
+
+$(ECO_DIR)/report.rpt: $(ECO_FINAL).odb eco/report.tcl $(ECO_COMMON)
+	$(call eco_run,report)
+
+$(ECO_FINAL).gds: $(ECO_FINAL).def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $(ECO_FINAL).def --out $@ > $(ECO_DIR)/merge_gds.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/merge_gds.log; exit 1; }
+	tail -1 $(ECO_DIR)/merge_gds.log
+
+eco: $(ECO_FINAL).gds $(ECO_DIR)/report.rpt
+	@cat $(ECO_DIR)/measure.rpt $(ECO_DIR)/repair.rpt $(ECO_DIR)/report.rpt
+
+# No banned cell in the ECO netlist, and every macro where the frozen layout
+# has it
+BANNED_ARGS := $(foreach cell,$(BANNED_CELLS),'$(cell)')
+
+check-eco: $(ECO_FINAL).gds
+	python3 scripts/check_banned.py $(ECO_FINAL).v $(BANNED_ARGS)
+	python3 scripts/check_macros.py $(PHYSICAL_DIR)/final.def $(ECO_FINAL).def --master $(SRAM)
+
+# Each of the two checks must fail on a bad input: a netlist with banned
+# cells, and the frozen layout with one macro mirrored
+check-eco-faults: $(FINISHED)
+	@if python3 scripts/check_banned.py tests/cases/netlists/banned_cell.v $(BANNED_ARGS); then \
+	  echo "check-eco-faults: check_banned.py passed a netlist with banned cells"; exit 1; fi
+	sed -E '0,/^( *- [^ ]+ $(SRAM) \+ FIXED \( [0-9-]+ [0-9-]+ \) )N ;/s//\1FN ;/' \
+	  $(PHYSICAL_DIR)/final.def > $(ECO_DIR)/mirrored_macro.def
+	@if python3 scripts/check_macros.py $(PHYSICAL_DIR)/final.def $(ECO_DIR)/mirrored_macro.def --master $(SRAM); then \
+	  echo "check-eco-faults: check_macros.py passed a mirrored macro"; exit 1; fi
+	@echo "check-eco-faults: both checks failed on their bad inputs"
+
+signoff-eco: eco check-eco
+	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) --record
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -247,7 +310,7 @@ model:
 	python3 model/fsync_model.py check
 	rm -rf build/cases
 	python3 model/gen_cases.py --output build/cases > /dev/null
-	diff -r tests/cases build/cases > /dev/null \
+	diff -r -x netlists tests/cases build/cases > /dev/null \
 	  || { echo "tests/cases differ from model/gen_cases.py's output"; exit 1; }
 
 signoff-quick:
@@ -266,12 +329,17 @@ SIGNOFF_JOBS ?= 4
 
 # Each own check runs and reports; a failed one fails the target after the
 # sign-off run, which runs whatever they gave
+# Both levels: the frozen design, then the kit-update ECO on it
 signoff: $(FINAL_GDS) handoff
 	@failed=""; \
 	for check in check-routed scan-sim equiv xcheck; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
+	for check in eco check-eco check-eco-faults; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # -----------------------------------------------------------------------------
@@ -321,9 +389,10 @@ bench:
 # A failed step that signoff/pending lists under its own name (a key without
 # a colon) is open: it is shown, and it does not fail CI.
 CI_STEPS := model signoff-quick bench xcheck synth floorplan place early layout-check check-floorplan scan-sim \
-            route gds check-routed equiv signoff-routed
+            route gds check-routed equiv signoff-routed eco check-eco check-eco-faults
 CI_NEEDS := floorplan:synth place:floorplan early:place layout-check:place check-floorplan:place scan-sim:place \
-            route:place gds:route check-routed:route equiv:route signoff-routed:gds
+            route:place gds:route check-routed:route equiv:route signoff-routed:gds eco:route check-eco:eco \
+            check-eco-faults:route
 PENDING  := signoff/pending
 
 ci:
