@@ -72,7 +72,7 @@ export LAYOUT_SDC     := $(abspath constraints/fsync_func.sdc)
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: help model views synth floorplan place route gds picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim equiv handoff check-routed signoff-routed signoff ci clean eco check-eco check-eco-faults signoff-eco
+.PHONY: help model views synth floorplan place route gds picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim equiv handoff check-routed signoff-routed signoff ci clean eco check-eco check-eco-faults signoff-eco eco-handoff
 
 help:
 	@echo "make model            reference model self-check and the vectors against a fresh run"
@@ -94,10 +94,11 @@ help:
 	@echo "make equiv            equivalence of the routed netlist with the RTL"
 	@echo "make signoff-quick    sign-off lock, design, bench and coverage (MUTANTS=1 adds mutants)"
 	@echo "make signoff-routed   sign-off layout and timing checks on the routed design"
-	@echo "make signoff          GDS, hand-off views, own checks and the whole sign-off run"
+	@echo "make signoff          both levels: GDS, hand-off views, own checks and the whole sign-off runs"
 	@echo "make eco              kit-update ECO on the routed design: rules, measure, repair, GDS"
 	@echo "make check-eco        no banned cell and no moved macro in the ECO database"
 	@echo "make check-eco-faults each ECO check fails on a bad input"
+	@echo "make eco-handoff      hand-off views of the ECO database in $(ECO_DIR)/handoff"
 	@echo "make signoff-eco      the whole sign-off run of the ECO level"
 	@echo "make ci               the CI sequence, timed step by step"
 
@@ -181,7 +182,7 @@ gds: $(FINAL_GDS)
 # The frozen database is the routed design above; the ECO reads it and writes
 # its own database, views and reports to ECO_DIR
 ECO_DIR    := build/eco
-ECO_FINAL  := $(ECO_DIR)/final_eco
+ECO_FINAL  := $(ECO_DIR)/final
 ECO_RULES  := $(ECO_DIR)/rules/rules.max.calibre
 ECO_TOML   := signoff/fsync_eco.toml
 ECO_COMMON := eco/common.tcl flow/corners.tcl $(FLOW_COMMON) $(ECO_RULES)
@@ -229,6 +230,27 @@ check-eco-faults: $(FINISHED)
 	@if python3 scripts/check_macros.py $(PHYSICAL_DIR)/final.def $(ECO_DIR)/mirrored_macro.def --master $(SRAM); then \
 	  echo "check-eco-faults: check_macros.py passed a mirrored macro"; exit 1; fi
 	@echo "check-eco-faults: both checks failed on their bad inputs"
+
+# Hand-off views of the ECO database, written by the frozen flow's view
+# script from build/eco, where the ECO stages name their results alike
+ECO_HANDOFF := $(ECO_DIR)/handoff
+
+eco_handoff_run = LAYOUT_DIR=$(abspath $(ECO_DIR)) HANDOFF_VIEW=$(1) $(LAYOUT_RUN) \
+  -log $(ECO_DIR)/13_views_$(1).log flow/13_views.tcl > /dev/null \
+  || { tail -30 $(ECO_DIR)/13_views_$(1).log; exit 1; }
+
+$(ECO_HANDOFF)/$(TOP).lef: $(ECO_DIR)/report.rpt $(VIEWS_COMMON)
+	$(call eco_handoff_run,abstract)
+
+$(ECO_HANDOFF)/$(TOP).%.lib: $(ECO_DIR)/report.rpt $(VIEWS_COMMON)
+	$(call eco_handoff_run,$*)
+
+$(ECO_HANDOFF)/$(TOP).gds: $(ECO_FINAL).gds
+	mkdir -p $(ECO_HANDOFF)
+	cp $< $@
+
+eco-handoff: $(ECO_HANDOFF)/$(TOP).lef $(HANDOFF_CORNERS:%=$(ECO_HANDOFF)/$(TOP).%.lib) $(ECO_HANDOFF)/$(TOP).gds
+	@ls -l $(ECO_HANDOFF)
 
 signoff-eco: eco check-eco
 	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) --record
@@ -336,7 +358,7 @@ signoff: $(FINAL_GDS) handoff
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
-	for check in eco check-eco check-eco-faults; do \
+	for check in eco check-eco check-eco-faults eco-handoff; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff-eco"; \

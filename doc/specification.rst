@@ -1251,3 +1251,65 @@ Short scripts of the project cover what the sign-off command does not:
   targets: macro rows and orientation, utilization, keep-outs, taps, pin
   sides, routing layers, chains, and the cell density of each channel after
   global placement.
+* for the kit-update ECO, a check that the ECO netlist holds no instance of
+  a banned cell, and one that every macro keeps the place, orientation and
+  FIXED status of the frozen layout. Each is seen to fail on a bad input
+  (make check-eco-faults): a netlist with two banned cells
+  (tests/cases/netlists) and the frozen layout with one macro mirrored.
+
+15 Kit-update ECO
+=================
+
+15.1 The update
+---------------
+
+After sign-off the kit is updated in two ways. The cells of section 13.5
+are banned, and the wire capacitance per unit length rises by 10 % on met1
+to met3 and by 6 % on met4. The update is applied as an ECO on the frozen
+database of the fsync level, and the result is the level fsync_eco, with
+the same limits.
+
+The banned cells need no change in the layout. Synthesis and every repair
+step exclude them from the start (section 13.5), so the frozen database
+holds none, and the ECO's repair excludes them too. A check of the ECO
+netlist holds the count at zero.
+
+The capacitance is applied from the installed kit by script. The kit's
+extraction rules at each corner (min, nom and max) are copied into build/
+with the coupling and fringe capacitance of every table of met1 to met3
+scaled by 1.10 and of met4 by 1.06; resistance and the other layers stay as
+installed. The ECO stages take their placement RC from the same tables, and
+the ECO's sign-off configuration names these rules as each corner's.
+
+15.2 Limits of the ECO
+----------------------
+
+The ECO must leave no banned instance, keep the outline, the pins, their
+order and the macros as frozen, and add, resize or swap at most 8 % of the
+standard-cell instances. The base is the frozen database's 94,861
+standard cells, counted without fill and tap cells, which is the stricter
+base, so at most 7,588 cells may change. The ECO's own checks hold the
+banned cells and the macros; the sign-off command's frozen check holds the
+logic, pins, pin order and outline, and its goal the share of changed
+cells.
+
+15.3 Flow
+---------
+
+The ECO runs in three stages on the frozen routed database, each a make
+target of its own (make eco):
+
+* measure: the frozen database is extracted with the updated rules and
+  timed in both corners, and its setup, hold, slew and load misses are
+  counted before any change,
+* repair: the filler cells are removed, and the routed design is repaired
+  as in the frozen flow's own repair stage (scan enable free, slew aimed at
+  0.42 ns and the SRAM read pins at 20 fF), with the updated rules; the
+  repair adds and resizes cells, routes them and extracts again in each
+  round; the fillers are then placed again,
+* report: the ECO database is extracted and timed afresh under the SDC's
+  own limits.
+
+The frozen design's RTL, constraints and flow are not changed, so make
+still rebuilds the frozen database. No RTL or test change is needed, so
+eco/ holds no patch.

@@ -50,11 +50,12 @@ proc report_misses {file_name label} {
   close $channel
 }
 
-# Extraction with the kit update's rules, then NAME.rpt and NAME_timing.rpt
-proc write_eco_reports {name label} {
+# Extraction with the kit update's rules into SPEF_NAME.CORNER.spef, then
+# NAME.rpt and NAME_timing.rpt
+proc write_eco_reports {name spef_name label} {
   set report [file join $::eco_dir $name.rpt]
   file delete $report
-  extract_corners [file join $::eco_dir $name]
+  extract_corners [file join $::eco_dir $spef_name]
   report_misses $report $label
   write_timing_report [file join $::eco_dir ${name}_timing.rpt]
 }

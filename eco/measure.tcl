@@ -5,4 +5,4 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_routed_stage 12_finish
-write_eco_reports measure "Frozen database, kit-update parasitics"
+write_eco_reports measure measure "Frozen database, kit-update parasitics"

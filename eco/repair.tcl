@@ -32,7 +32,7 @@ check_placement -verbose
 set antennas [check_antennas -report_file [file join $eco_dir repair_antenna.rpt]]
 set violations [count_rule_violations [file join $eco_dir repair_check.rpt]]
 
-set final [file join $eco_dir final_eco]
+set final [file join $eco_dir $final_name]
 write_db $final.odb
 write_def $final.def
 write_verilog $final.v

@@ -7,8 +7,8 @@ include = ["signoff/fsync_eco.limits.toml", "signoff/fsync_common.toml"]
 
 [files]
 synth = "build/synth/fsync.v"
-def   = "build/eco/final_eco.def"
-gds   = "build/eco/final_eco.gds"
+def   = "build/eco/final.def"
+gds   = "build/eco/final.gds"
 
 # -----------------------------------------------------------------------------
 # Frozen database
