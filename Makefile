@@ -176,6 +176,33 @@ $(FINAL_GDS): $(PHYSICAL_DIR)/$(lastword $(ROUTE_STAGES)).odb scripts/merge_gds.
 gds: $(FINAL_GDS)
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# LEF abstract, netlist and SDC in one session, each corner's timing model
+# and SPEF in a session of its own (flow/13_views.tcl)
+HANDOFF_DIR     := $(PHYSICAL_DIR)/handoff
+HANDOFF_CORNERS := slow fast
+FINISHED        := $(PHYSICAL_DIR)/$(lastword $(ROUTE_STAGES)).odb
+VIEWS_COMMON    := flow/13_views.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES)
+
+handoff_run = HANDOFF_VIEW=$(1) $(LAYOUT_RUN) -log $(PHYSICAL_DIR)/13_views_$(1).log flow/13_views.tcl > /dev/null \
+  || { tail -30 $(PHYSICAL_DIR)/13_views_$(1).log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).lef: $(FINISHED) $(VIEWS_COMMON)
+	$(call handoff_run,abstract)
+
+$(HANDOFF_DIR)/$(TOP).%.lib: $(FINISHED) $(VIEWS_COMMON)
+	$(call handoff_run,$*)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+handoff: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).%.lib) $(HANDOFF_DIR)/$(TOP).gds
+	@ls -l $(HANDOFF_DIR)
+
+# -----------------------------------------------------------------------------
 # Kit-update ECO on the frozen database (level fsync_eco)
 # -----------------------------------------------------------------------------
 
@@ -254,33 +281,6 @@ eco-handoff: $(ECO_HANDOFF)/$(TOP).lef $(HANDOFF_CORNERS:%=$(ECO_HANDOFF)/$(TOP)
 
 signoff-eco: eco check-eco
 	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) --record
-
-# -----------------------------------------------------------------------------
-# Hand-off views
-# -----------------------------------------------------------------------------
-
-# LEF abstract, netlist and SDC in one session, each corner's timing model
-# and SPEF in a session of its own (flow/13_views.tcl)
-HANDOFF_DIR     := $(PHYSICAL_DIR)/handoff
-HANDOFF_CORNERS := slow fast
-FINISHED        := $(PHYSICAL_DIR)/$(lastword $(ROUTE_STAGES)).odb
-VIEWS_COMMON    := flow/13_views.tcl flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES)
-
-handoff_run = HANDOFF_VIEW=$(1) $(LAYOUT_RUN) -log $(PHYSICAL_DIR)/13_views_$(1).log flow/13_views.tcl > /dev/null \
-  || { tail -30 $(PHYSICAL_DIR)/13_views_$(1).log; exit 1; }
-
-$(HANDOFF_DIR)/$(TOP).lef: $(FINISHED) $(VIEWS_COMMON)
-	$(call handoff_run,abstract)
-
-$(HANDOFF_DIR)/$(TOP).%.lib: $(FINISHED) $(VIEWS_COMMON)
-	$(call handoff_run,$*)
-
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-handoff: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).%.lib) $(HANDOFF_DIR)/$(TOP).gds
-	@ls -l $(HANDOFF_DIR)
 
 # OpenROAD draws the picture, with no display
 picture: $(PLACED_DEF)
