@@ -110,17 +110,35 @@ taken on top of the block's.
 8 Hand-off views
 ================
 
-The block is handed over with the views below, each built from the routed
-database. The layout flow reaches detailed placement so far, and none of
-these views exists yet.
+The block is handed over as two databases: the frozen design of the fsync
+level, and the kit-update ECO on it (level fsync_eco). Each has the views
+below, built from its routed database by make (make handoff for the frozen
+design into build/phys/handoff, make eco-handoff for the ECO into
+build/eco/handoff). The timing models and parasitics of each corner are
+written in a session of their own, and those of the ECO come from the kit
+update's extraction rules. The sign-off configurations are
+signoff/fsync.toml and signoff/fsync_eco.toml, and the pin order is
+flow/pin_order.cfg.
 
 ========== ======================================================================
 View       Content
 ========== ======================================================================
-GDS        Layout of the block
-LEF        Abstract with pins, obstructions and supply pins
-Liberty    Timing view at each sign-off corner, slow and fast
-Netlist    Routed Verilog netlist
-SPEF       Parasitics extracted from the routed layout
+GDS        Layout of the block (fsync.gds)
+LEF        Abstract with pins, obstructions and supply pins (fsync.lef)
+Liberty    Timing model at the slow and fast corners (fsync.slow.lib, fsync.fast.lib)
+Netlist    Routed Verilog netlist (fsync.v)
+SPEF       Parasitics of the routed layout at each corner (fsync.slow.spef, fsync.fast.spef)
 SDC        Constraints of modes func and shift
 ========== ======================================================================
+
+9 Kit-update ECO
+================
+
+The ECO database keeps the frozen design's outline, pins, pin order and
+macro places, so its LEF abstract can replace the frozen one without a
+change at the chip. It holds no cell that the kit update bans. Its cells
+differ from the frozen design's only by added buffers and resized cells,
+placed and routed inside the block, as given in the Trondheim-FSYNC
+specification, section 15. The port budgets and the clocks are those of
+sections 2 to 5. Timing at the chip with the updated kit should use the
+ECO's views.

@@ -1313,3 +1313,19 @@ target of its own (make eco):
 The frozen design's RTL, constraints and flow are not changed, so make
 still rebuilds the frozen database. No RTL or test change is needed, so
 eco/ holds no patch.
+
+15.4 Result
+-----------
+
+On the frozen database of run 70, the update's capacitance took the flow's
+setup slack at the slow corner from +0.201 to -0.030 ns, with three
+endpoints and one slew pin over. The repair added 1,723 cells and resized
+880, 2.74 % of the base against the 8 % allowed, moved 788, and left the
+logic, pins, pin order, outline and macros as frozen and no banned cell.
+Its own extraction then read +0.015 ns and no miss. Sign-off's extraction
+reads the level fsync_eco worse: recovery misses by 0.068 ns on the core
+reset's net to the decoder port registers, setup by 0.039 ns on two SRAM
+read paths, the decoder clock branch is 0.534 ns at its far buffer against
+the 0.5 ns slew limit, and one register clock pin is at 150.3 ps against
+150 ps at the typical corner, so fsync_eco is not signed off
+(Trondheim-FSYNC run record r11).

@@ -301,6 +301,16 @@ The table lists the runs that decided something, failed ones included.
      - 55.6 %
      - n/a
      - 0
+   * - 71
+     - cf70dd2
+     - kit-update ECO on run 70, GDS (r11)
+     - +0.015 (flow), -0.068 (sign-off)
+     - 0.39 / 0.115
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
 
 Utilization follows the specification's definition (cells and taps over the
 core outside the macros and their halos; fill left out after routing). Run 4
@@ -332,5 +342,7 @@ The records below give the report lines, the cause and the decision.
  r10_limits.rst             Slew and load limits in the repair stage, channel density (runs 59 to 69)
  r10_routed.png             Picture of run 70
  r10_signoff.txt            Excerpt of make signoff on a clean checkout of db395ae (run 70)
- signoff.csv                Figures of the whole sign-off run on run 70, written by the sign-off command
+ r11_eco.rst                Kit-update ECO on the frozen database (run 71)
+ r11_signoff.txt            Excerpt of the whole sign-off run of the ECO level on run 71
+ signoff.csv                Figures of the whole sign-off runs on run 70 (fsync) and run 71 (fsync_eco), written by the sign-off command
 =========================  ===================================================
