@@ -19,6 +19,9 @@ LAYOUT_RUN      = $(LAYOUT_TOOL) -no_init -no_splash -threads $(LAYOUT_THREADS) 
 # The stages' calls of the layout tool's own commands and options
 export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
 
+# The kit-update ECO's calls of the same, apart from the frozen flow's inputs
+export ECO_HOOKS := $(abspath tools/eco_hooks.tcl)
+
 # Bench: compiles and runs in one step, four-state; exits 1 on $$error.
 # The kit's models give the clock gate cell its function; -v keeps them from
 # becoming tops.
