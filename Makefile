@@ -212,7 +212,7 @@ ECO_DIR    := build/eco
 ECO_FINAL  := $(ECO_DIR)/final
 ECO_RULES  := $(ECO_DIR)/rules/rules.max.calibre
 ECO_TOML   := signoff/fsync_eco.toml
-ECO_COMMON := eco/common.tcl flow/corners.tcl $(FLOW_COMMON) $(ECO_RULES)
+ECO_COMMON := eco/common.tcl flow/corners.tcl $(FLOW_COMMON) $(ECO_HOOKS) $(ECO_RULES)
 KIT_RULES  := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%s.calibre
 eco_run = ECO_DIR=$(abspath $(ECO_DIR)) $(LAYOUT_RUN) -log $(ECO_DIR)/$(1).log eco/$(1).tcl > /dev/null \
   || { tail -30 $(ECO_DIR)/$(1).log; exit 1; }
