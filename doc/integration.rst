@@ -137,8 +137,17 @@ SDC        Constraints of modes func and shift
 The ECO database keeps the frozen design's outline, pins, pin order and
 macro places, so its LEF abstract can replace the frozen one without a
 change at the chip. It holds no cell that the kit update bans. Its cells
-differ from the frozen design's only by added buffers and resized cells,
-placed and routed inside the block, as given in the Trondheim-FSYNC
-specification, section 15. The port budgets and the clocks are those of
-sections 2 to 5. Timing at the chip with the updated kit should use the
-ECO's views.
+differ from the frozen design's only by added buffers, resized cells and
+one port buffer's input moved ahead of a chain of buffers, placed and
+routed inside the block, as given in the Trondheim-FSYNC specification,
+section 15. The logic, the pins and their order are unchanged. The port
+budgets and the clocks are those of sections 2 to 5.
+
+One change bears on the chip: the decoder clock branch has a third
+clkbuf_16 half-way along its trunk, so the east flops are clocked later
+than in the frozen design: about 1.65 ns after the clk pin at the slow
+corner in the flow's reading, still under the 2.0 ns of section 5. Their
+outputs still meet the 3.5 ns share of section 5 at the slow corner, and
+the chip's hold check at the decoder, from the fast-corner view, gains
+the branch's added delay at that corner. Timing at the chip with the updated kit
+should use the ECO's views.

@@ -1302,11 +1302,14 @@ target of its own (make eco):
 * measure: the frozen database is extracted with the updated rules and
   timed in both corners, and its setup, hold, slew and load misses are
   counted before any change,
-* repair: the filler cells are removed, and the routed design is repaired
-  as in the frozen flow's own repair stage (scan enable free, slew aimed at
-  0.42 ns and the SRAM read pins at 20 fF), with the updated rules; the
-  repair adds and resizes cells, routes them and extracts again in each
-  round; the fillers are then placed again,
+* repair: the filler cells are removed; three edits that the timing
+  repair leaves alone are made, placed, routed and extracted on their own
+  (section 15.4); the routed design is then repaired as in the frozen
+  flow's own repair stage (scan enable free, slew aimed at 0.42 ns and the
+  SRAM read pins at 20 fF), with the updated rules and with 1 % of the
+  period priced at 20 % of area; the repair adds and resizes cells, routes
+  them and extracts again in each round; the fillers are then placed
+  again,
 * report: the ECO database is extracted and timed afresh under the SDC's
   own limits.
 
@@ -1319,13 +1322,33 @@ eco/ holds no patch.
 
 On the frozen database of run 70, the update's capacitance took the flow's
 setup slack at the slow corner from +0.201 to -0.030 ns, with three
-endpoints and one slew pin over. The repair added 1,723 cells and resized
-880, 2.74 % of the base against the 8 % allowed, moved 788, and left the
-logic, pins, pin order, outline and macros as frozen and no banned cell.
-Its own extraction then read +0.015 ns and no miss. Sign-off's extraction
-reads the level fsync_eco worse: recovery misses by 0.068 ns on the core
-reset's net to the decoder port registers, setup by 0.039 ns on two SRAM
-read paths, the decoder clock branch is 0.534 ns at its far buffer against
-the 0.5 ns slew limit, and one register clock pin is at 150.3 ps against
-150 ps at the typical corner, so fsync_eco is not signed off
-(Trondheim-FSYNC run record r11).
+endpoints and one slew pin over. A first ECO (run 71) that only repaired
+the routed design left four items at sign-off, whose extraction reads the
+main clock tree's long nets up to 22 % heavier than the flow's: recovery
+by 0.068 ns on the core reset's net to the decoder port registers, setup
+by 0.039 ns on two SRAM read paths, the decoder clock branch's slew
+(0.534 ns against 0.5 ns), and one register clock pin at 150.3 ps against
+150 ps at the typical corner (Trondheim-FSYNC run record r11).
+
+The ECO therefore makes three edits before the repair (run record r12):
+
+* a clkbuf_16 half-way along the decoder clock branch's 1.3 mm trunk,
+  which halves the wire each buffer drives and makes the branch about
+  0.24 ns later, which also gives the recovery checks at the decoder
+  registers that much more time;
+* every clock leaf that drives an SRAM clock pin takes at least drive 8 of
+  its family (14 leaves of buf_2 to buf_6, inv_1 and inv_2; the frozen
+  flow's rule for these leaves covers the clkbuf family alone);
+* a dec_* port buffer that was fed from its register through buffers that
+  the register's other loads need is fed from the register's output
+  directly (dec_llr[11], past two hold buffers and a slew buffer).
+
+On the frozen database (run 74 of the release run, the same as run 70),
+the ECO added 1,818 cells and resized 1,193, 3.17 % of the base against
+the 8 % allowed, moved 958, and left the logic, pins, pin order, outline
+and macros as frozen and no banned cell. Its own extraction read +0.226 ns
+of setup and no miss, and sign-off read +0.088 ns of setup, +0.112 ns of
+recovery, +0.085 ns of hold, no slew or load miss and 137.4 ps of register
+clock slew at the typical corner. The level fsync_eco thus passes all
+that sign-off judges but mutants, which stay open as at the fsync level
+(Trondheim-FSYNC run record r12).

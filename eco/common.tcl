@@ -29,10 +29,10 @@ source $eco_hooks
 # -----------------------------------------------------------------------------
 
 # Percent of area that 1 % of the period is worth to the ECO's repair. At the
-# tool's default price, the first ECO run's repair stopped with 54 % of the
-# core free, each further step judged to cost more area than it gained, and
-# sign-off read 28 endpoints short of setup or recovery by up to 0.068 ns
-# (runs/r11_eco.rst). The ECO's bar counts changed cells, not area.
+# tool's default price, the first ECO run's repair stopped with free room of
+# 54 % of the cells' area, each further step judged to cost more area than it
+# gained, and sign-off read 28 endpoints short of setup or recovery by up to
+# 0.068 ns (runs/r11_eco.rst). The ECO's bar counts changed cells, not area.
 set eco_area_price 20
 
 # Clock leaves that drive an SRAM clock pin take at least this drive. The

@@ -311,6 +311,48 @@ The table lists the runs that decided something, failed ones included.
      - n/a
      - n/a
      - 0
+   * - 72
+     - trial
+     - kit-update ECO on run 70 with the decoder clock repeater, SRAM clock
+       leaves at drive 8 and the area price, without the port feed (r12)
+     - -0.103 (flow)
+     - 0.39 / 0.115
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+   * - 73
+     - fe49eb5
+     - kit-update ECO on run 70 with all of r12's edits, GDS (r12)
+     - +0.226 (flow), +0.088 (sign-off, --only)
+     - 0.39 / 0.115
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+   * - 74
+     - fe49eb5
+     - make signoff on a clean checkout: the frozen database rebuilt, DEF
+       equal byte for byte to run 70's, GDS (r12)
+     - +0.201 (flow), +0.190 (sign-off)
+     - 0.40 / 0.11
+     - 144 (global route), 0 (detailed)
+     - 0
+     - 55.6 %
+     - n/a
+     - 0
+   * - 75
+     - fe49eb5
+     - the same make signoff: kit-update ECO on run 74, GDS (r12)
+     - +0.226 (flow), +0.088 (sign-off)
+     - 0.39 / 0.115
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
 
 Utilization follows the specification's definition (cells and taps over the
 core outside the macros and their halos; fill left out after routing). Run 4
@@ -344,5 +386,8 @@ The records below give the report lines, the cause and the decision.
  r10_signoff.txt            Excerpt of make signoff on a clean checkout of db395ae (run 70)
  r11_eco.rst                Kit-update ECO on the frozen database (run 71)
  r11_signoff.txt            Excerpt of the whole sign-off run of the ECO level on run 71
- signoff.csv                Figures of the whole sign-off runs on run 70 (fsync) and run 71 (fsync_eco), written by the sign-off command
+ r12_eco.rst                Kit-update ECO: the misses of run 71 closed, release run (runs 72 to 75)
+ r12_eco.png                Picture of run 75
+ r12_signoff.txt            Excerpt of make signoff on a clean checkout of fe49eb5 (runs 74 and 75)
+ signoff.csv                Figures of the whole sign-off runs on run 74 (fsync) and run 75 (fsync_eco), written by the sign-off command
 =========================  ===================================================

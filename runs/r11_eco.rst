@@ -94,3 +94,6 @@ up to 0.08 ns worse on the reset net, the gap that the repair stage's setup
 margin is meant to cover but did not reach. The fixes not yet made are a
 repeater on the decoder clock branch, a stronger driver for the one clock
 leaf, and further rounds on the reset and read paths.
+
+These fixes were made afterwards, with the repair's area price raised in
+place of further rounds (runs 72 to 75, runs/r12_eco.rst).

@@ -14,17 +14,17 @@ fsync,synth_cells,64005
 fsync,timed_endpoints,96727
 fsync,wire_length_um,6.43793e+06
 fsync_eco,bench_pass_cycles,1024
-fsync_eco,cell_area_um2,1.179e+06
+fsync_eco,cell_area_um2,1.1764e+06
 fsync_eco,core_area_um2,6.67323e+06
 fsync_eco,die_area_um2,6.87399e+06
-fsync_eco,eco_changed_cells_pct,2.74401
+fsync_eco,eco_changed_cells_pct,3.17412
 fsync_eco,excepted_endpoints,666
 fsync_eco,exceptions,18
-fsync_eco,hold_slack_ns,0.084774
+fsync_eco,hold_slack_ns,0.08483
 fsync_eco,max_delays_ns,30
 fsync_eco,period_ns,10
-fsync_eco,power_mw,285.789
-fsync_eco,setup_slack_ns,-0.068012
+fsync_eco,power_mw,285.75
+fsync_eco,setup_slack_ns,0.088201
 fsync_eco,synth_cells,64005
 fsync_eco,timed_endpoints,96727
-fsync_eco,wire_length_um,6.46518e+06
+fsync_eco,wire_length_um,6.46909e+06
