@@ -5,11 +5,12 @@
 # =============================================================================
 #
 # Usage: tools/xcheck.sh OUTPUT_FOLDER RTL_FILE...
+# XCHECK_BENCH names another bench file (the version 2 copy).
 
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-BENCH=$ROOT/tb/fsync_xcheck_tb.sv
+BENCH=${XCHECK_BENCH:-$ROOT/tb/fsync_xcheck_tb.sv}
 SRAM_MODEL=$ROOT/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 CELL_MODELS=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 RUN_SECONDS=${XCHECK_SECONDS:-900}
