@@ -1,9 +1,7 @@
 # =============================================================================
 # fsync_common.toml
-# Sign-off settings shared by the fsync and fsync_eco levels
+# Sign-off settings shared by every level
 # =============================================================================
-
-design = "design.json"
 
 # Every tool's time-out, multiplied: at the default the RTL reader of the
 # rtl check had not finished the flat RTL after 15 minutes
@@ -96,12 +94,3 @@ modes  = ["func"]
 from   = ["hresetn"]
 to     = ["u_reset_core_cross.*"]
 reason = "the clk side of the crossing logic takes its copy of hresetn through its own fsync_reset_sync"
-
-# -----------------------------------------------------------------------------
-# Structure
-# -----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "no writable register has a field in write-data bits 13 to 15 or 26 to 31, and the slave decodes a transfer from htrans[1] alone, which tells NONSEQ and SEQ from IDLE and BUSY"

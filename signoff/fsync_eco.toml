@@ -3,7 +3,7 @@
 # Sign-off configuration of the kit-update ECO level
 # =============================================================================
 
-include = ["signoff/fsync_eco.limits.toml", "signoff/fsync_common.toml"]
+include = ["signoff/fsync_eco.limits.toml", "signoff/fsync_common.toml", "signoff/fsync_version1.toml"]
 
 [files]
 synth = "build/synth/fsync.v"
