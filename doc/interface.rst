@@ -11,6 +11,10 @@ east edge. Software reaches it through an AHB-Lite slave on the south edge,
 beside two status pins. The ports are listed below. Ports that share a name
 prefix share a timing budget, given in section 1.2.
 
+This document covers version 1 of the block, the released design, and
+version 2, which adds the register LOSSES. Everything not marked version 2
+holds for both.
+
 1.1 Port list
 -------------
 
@@ -200,7 +204,12 @@ Offset  Name          Access                  Function
 0x028   LOCK_OFFSET   Read                    Locked offset
 0x02C   PASS_CYCLES   Read                    Longest pass
 0x030   PROBE_DATA    Read                    Probed score
+0x034   LOSSES        Read, write             Lock losses caused by dec_fail (version 2 only)
 ======= ============= ======================= ====================================================
+
+LOSSES exists in version 2 only. In version 1 offset 0x034 holds no
+register, and an access there gets the ERROR response of an unmapped
+offset (section 4.1).
 
 5.2 Fields
 ----------
@@ -213,7 +222,8 @@ Register      Bits    Field              Reset    Meaning
 ============= ======= ================== ======== =============================================
 ID            31:16   DESIGN             0x4653   Constant
 ID            15:8    CANDIDATES         0x0C     Offsets per pass, K = 12
-ID            7:0     VERSION            0x01     Constant
+ID            7:0     VERSION            0x01     Constant, version 1
+ID            7:0     VERSION            0x02     Constant, version 2
 CTRL          0       START              0        Start acquisition with the configuration
 CTRL          1       STOP               0        Return to IDLE
 CTRL          2       PROBE              0        Read the score of PROBE_OFFSET
@@ -242,12 +252,24 @@ LOCK_OFFSET   12:0    OFFSET             0        Locked offset, valid while LOC
 PASS_CYCLES   15:0    CYCLES             0        Longest pass since START, clk cycles
 PROBE_DATA    15:0    SCORE              0        Score at PROBE_OFFSET, signed
 PROBE_DATA    31      DONE               0        SCORE is current
+LOSSES        15:0    COUNT              0        Lock losses by dec_fail, modulo 65,536.
+                                                  Version 2 only.
 ============= ======= ================== ======== =============================================
 
 CTRL reads 0 except for CMD_BUSY. A CTRL write must set exactly one command
 bit, and a write of 0 is a no-op with an OKAY response. A PASS_RANGE write
 with PASS_FIRST > PASS_LAST or PASS_LAST >= NPASS, and an ACQ_CONFIG or
 PROBE_OFFSET write with a field out of its range, get an ERROR response.
+
+In version 2 a LOSSES write loads COUNT with bits 15:0 of any value. It
+has no value check and is accepted while CMD_BUSY. The preset serves test.
+In operation software does not write COUNT. It takes the difference of
+two reads modulo 65,536, which counts every loss between them when the
+reads are less than 10 s apart, because losses are at least about 160 us
+apart (Trondheim-FSYNC specification, section 16.2). hresetn clears COUNT,
+and rst_n alone keeps it. After an hresetn software takes a new read as
+its base. It can recognize an hresetn from IRQ_ENABLE, which then reads
+its reset value.
 
 5.3 State codes
 ---------------
@@ -310,6 +332,17 @@ The events LOCK, UNLOCK and ACQ_FAIL set their bits in IRQ_STATUS, which
 stay set until software writes 1 to them. Several events of one kind before
 the clear set the bit once.
 
+In version 2 the UNLOCK event of a loss also increments LOSSES.COUNT. A
+loss is dec_fail reaching control in LOCKED in a cycle in which neither
+START nor STOP reaches control, and an UNLOCK event caused by START or
+STOP leaves COUNT unchanged. The loss arrives at the hclk edge at which its
+event sets IRQ_STATUS.UNLOCK, and COUNT changes at that edge. With UNLOCK
+enabled and sts_irq low before, that is the edge before the one at which
+sts_irq rises. The one exception is a loss that meets a LOSSES write
+(section 7). IRQ_STATUS.UNLOCK is set one hclk cycle later than in
+version 1, and the Trondheim-FSYNC specification, section 16.2, gives the
+timing of the event's crossing and the length of its handshake.
+
 7 Where requests meet
 =====================
 
@@ -353,6 +386,39 @@ PROBE during a sweep                           PROBE_DATA holds the old or the n
                                                free)
 ============================================== ==============================================================
 
+Version 2 adds the cases below. A loss and its arrival are as defined in
+section 6.3, and D1 and D2 are the data-phase cycles of section 4.1.
+
+======================================================= ==========================================================
+Case (version 2)                                        Outcome
+======================================================= ==========================================================
+dec_fail and START or STOP reach control in one cycle   As in version 1, and COUNT unchanged
+dec_fail and PROBE reach control in one cycle           If the block was locked, lock dropped, UNLOCK event and
+                                                        COUNT incremented. PROBE is served.
+Loss arrival at the edge that ends D1 of a LOSSES write COUNT takes the loss at that edge and the written value
+                                                        at the next, so the preset overwrites the loss.
+Loss arrival at the edge that ends D2 of a LOSSES write COUNT takes the written value at that edge and adds the
+                                                        loss at the next. A read whose address phase is D2
+                                                        returns the written value, and a read one cycle later
+                                                        includes the loss.
+Loss arrival after D2 of a LOSSES write                 The loss is added to the written value
+Loss arrival with COUNT at 0xFFFF                       COUNT wraps to 0x0000
+LOSSES write while CMD_BUSY                             OKAY, COUNT takes the value
+rst_n in the handshake of an UNLOCK event               The event sets IRQ_STATUS.UNLOCK no later than the second
+                                                        rising hclk edge after rst_n falls, or is dropped (order
+                                                        free). COUNT changes at the same edge for a loss, and
+                                                        never for START or STOP. Both keep their values through
+                                                        rst_n.
+hresetn in the handshake of a loss                      The event arrives and is then cleared, or is dropped (order
+                                                        free). IRQ_STATUS.UNLOCK and COUNT read 0 after the reset,
+                                                        and the loss is never counted later.
+Loss while hresetn is asserted or just released         Lock dropped, as in version 1. The UNLOCK event is lost
+                                                        while hresetn is asserted. When dec_fail reaches control
+                                                        in the 3 clk cycles after hresetn rises, the event is lost
+                                                        or counted after the release (order free). After the
+                                                        reset IRQ_STATUS.UNLOCK and COUNT read both 0 or both 1.
+======================================================= ==========================================================
+
 8 Resets
 ========
 
@@ -360,7 +426,8 @@ rst_n resets the main clock domain and hresetn the fabric domain. Both are
 active low, asserted asynchronously and released synchronously inside the
 block. Each must stay asserted for at least the length stated in the
 Trondheim-FSYNC specification, section 9.3, which also gives the effect of
-each reset alone.
+each reset alone. Its section 16.5 adds the effect of each reset on LOSSES
+and on an UNLOCK event in flight in version 2.
 
 9 Test ports
 ============

@@ -85,6 +85,10 @@ SRAM macros                                 15 of 512 x 32 bits
 Die                                         3,100.86 x 2,216.80 um
 =========================================== =================================
 
+These figures hold for both versions of the block. Version 1 is the
+released design, and version 2 adds a count of the lock losses that the
+decoder causes (section 16).
+
 2 Code
 ======
 
@@ -665,6 +669,9 @@ handshake, never as a toggle. A reset of one side can therefore delay or drop
 a pending event but never invent one. Each domain's crossing logic takes a
 synchronized copy of the other domain's reset.
 
+In version 2 the UNLOCK link also carries the cause of its event, and one
+register of the slave, unlock_arrival, takes its arrival (section 16.4).
+
 9.3 Resets
 ----------
 
@@ -683,6 +690,10 @@ rst_n alone
     reads 1. A CTRL write gets an ERROR response over the same time, so that
     no command reaches a main domain that is in reset or has not yet
     reported its state.
+
+    In version 2 an UNLOCK event that arrived just before rst_n fell can
+    still set IRQ_STATUS.UNLOCK one hclk cycle after the fall (section
+    16.5).
 
 hresetn alone
     The registers return to their reset values, IRQ_STATUS clears, sts_lock
@@ -723,6 +734,11 @@ its flops in reset for two more edges of its own clock. The input registers
 and the position counter are released on the second rising clk edge after
 rst_n rises, and the first beat counted is the one sampled at the third
 edge or later.
+
+In version 2 u_reset_bus also resets LOSSES and unlock_arrival, the
+register that takes the arrival of the UNLOCK link, and the link's two
+cause flops have no reset (section 16.5). Both ends of the link stay on
+u_reset_core_cross and u_reset_bus_cross, so the rules above hold for it.
 
 Each reset must stay asserted for at least 4 hclk periods (80 ns, or 8 clk
 periods) with both clocks running. Because every flop is cleared
@@ -1159,6 +1175,10 @@ No setup check from scan_in in func       scan_en is held low, so no scan input 
                                           stays timed, so that layout repairs the scan paths.
 ========================================= ==========================================================
 
+In version 2 the cause of an UNLOCK event crosses under the first
+exception. It is held from the launch of its request until the next
+launch, beyond the acknowledge (section 16.4).
+
 13.5 Cell restrictions
 ----------------------
 
@@ -1237,6 +1257,11 @@ ahb          Reset values, every register, commands, every ERROR case, writes du
              every write and none in a read, and transfers during each reset
 ============ ==========================================================================
 
+In version 2 the runs decfail, resets and ahb also check LOSSES. The
+resets run checks IRQ_STATUS.UNLOCK and COUNT together after each reset in
+the handshake of an UNLOCK event, and offset 0x034 leaves the ERROR cases
+of the ahb run (section 16.6).
+
 14.3 Own scripts
 ----------------
 
@@ -1256,6 +1281,9 @@ Short scripts of the project cover what the sign-off command does not:
   FIXED status of the frozen layout. Each is seen to fail on a bad input
   (make check-eco-faults): a netlist with two banned cells
   (tests/cases/netlists) and the frozen layout with one macro mirrored.
+
+In version 2 these checks run on level fsync_feco as well, as listed in
+section 16.9.
 
 15 Kit-update ECO
 =================
@@ -1314,8 +1342,8 @@ target of its own (make eco):
   own limits.
 
 The frozen design's RTL, constraints and flow are not changed, so make
-still rebuilds the frozen database. No RTL or test change is needed, so
-eco/ holds no patch.
+still rebuilds the frozen database. The kit update needs no RTL or test
+change, so the kit-update ECO applies no patch.
 
 15.4 Result
 -----------
@@ -1352,3 +1380,318 @@ recovery, +0.085 ns of hold, no slew or load miss and 137.4 ps of register
 clock slew at the typical corner. The level fsync_eco thus passes all
 that sign-off judges but mutants, which stay open as at the fsync level
 (Trondheim-FSYNC run record r12).
+
+16 Version 2
+============
+
+16.1 Levels
+-----------
+
+Link monitoring at the chip needs a count of the lock losses that the
+decoder causes. Version 2 of the block adds it as the register LOSSES.
+Version 1 is the released design. The levels that build each version are
+listed below.
+
+=========== ======== ==========================================================
+Level       Version  Built as
+=========== ======== ==========================================================
+fsync       1        The frozen database, from the RTL to GDS
+fsync_eco   1        Kit-update ECO on the frozen database (section 15)
+fsync_feco  2        Functional ECO on the kit-updated routed database of
+                     fsync_eco, with no new floorplan (section 16.9)
+=========== ======== ==========================================================
+
+The RTL and testbench of version 2 are those of version 1 with the patches
+in eco/ applied to a copy, so the sources of version 1 stay as released.
+ID.VERSION reads 0x02 in version 2. The reference model models no
+register, so the model and its vectors are the same for both versions.
+
+Besides LOSSES and ID.VERSION, version 2 makes one change that can be
+seen at the ports. The arrival of an UNLOCK event passes through one more
+register, so IRQ_STATUS.UNLOCK, and sts_irq after it, are set one hclk
+cycle later than in version 1 (section 16.2). For the same reason an UNLOCK
+event that arrived just before rst_n fell can set the flag after the fall
+(section 16.5). The port budgets, the pins and their order stay as in
+version 1. The LOSSES write reads write-data bits 13 to 15
+(ahb_hwdata[15:13]), which no register of version 1 reads and which drive
+no net in the version 1 layout (section 16.7).
+
+16.2 Loss count
+---------------
+
+LOSSES.COUNT (bits 15:0 at offset 0x034) counts lock losses modulo
+65,536, and bits 31:16 read 0. A lock loss is dec_fail reaching control in
+LOCKED in a cycle in which neither START nor STOP reaches control. PROBE
+has no effect on the cause, and a CTRL write of 0 sends no command, so a
+loss that meets either is counted. dec_fail in any other state is ignored,
+as in version 1, and is not counted. Every way of leaving LOCKED is listed
+below with its effect on the count.
+
+============================================== ======================== ==============================
+Cause of leaving LOCKED                        UNLOCK event             COUNT
+============================================== ======================== ==============================
+dec_fail                                       One                      Incremented
+dec_fail with PROBE in one cycle               One                      Incremented
+START                                          One                      Unchanged
+STOP                                           One                      Unchanged
+dec_fail with START or STOP in one cycle       One                      Unchanged
+dec_fail during hresetn or its release         One, or dropped by the   Incremented with the flag, or
+                                               reset                    unchanged
+rst_n                                          None                     Unchanged
+============================================== ======================== ==============================
+
+COUNT counts the losses whose UNLOCK event reaches the hclk domain, and a
+loss whose event a reset drops is not counted (section 16.5). hresetn
+alone leaves the engine in its state (section 9.3), and it clears the
+count.
+
+dec_fail sampled at the east pins at clk edge E reaches control in the
+cycle that follows, and control leaves LOCKED at edge E + 1. The UNLOCK
+link's request rises 2 clk cycles later. Its synchronizer passes it to the
+hclk side at the second rising hclk edge after the request rises,
+unlock_arrival takes it at the third, and IRQ_STATUS.UNLOCK is set and, for
+a loss, COUNT incremented at the fourth. When the first synchronizer stage
+misses the request, each step comes one edge later. At the nominal clocks
+the flag and the count therefore change 4 to 6 hclk cycles after control
+leaves LOCKED, against 3 to 5 in version 1, in which the flag took the
+arrival directly. COUNT changes at no other time, except for the deferred
+add of section 16.3. The whole four-phase handshake takes about 7 to 10
+hclk cycles, from control leaving LOCKED until the link is idle again.
+
+Losses are far apart, because each needs a lock first. The shortest
+interval comes with the fastest configuration (SNAPSHOTS 1, PASS_FIRST
+equal to PASS_LAST and CONFIRM_ITERATIONS 1), a beat in every cycle, no
+wait for counter 0 or for the offset, and a decoder that fails as soon as
+the block locks. One acquisition then takes 4,088 cycles of capture
+(section 7.4), about 1,100 for a sweep of one pass (section 4.4), 2,044
+for the load and 8,736 for a try that succeeds after one iteration
+(section 6.6). Two losses are thus
+at least about 15,968 clk cycles (160 us) apart, and 65,536 losses take at
+least about 10.5 s. Two reads of COUNT less than 10 s apart therefore see
+every loss between them in their difference (Trondheim-FSYNC interface,
+section 5.2). The same bound holds between any two UNLOCK events, which
+are thus always further apart than one handshake, so every UNLOCK event
+crosses alone, with its own cause.
+
+16.3 Preset and wrap
+--------------------
+
+A write to LOSSES loads bits 15:0 into COUNT at the edge that ends its
+second data-phase cycle. The preset is meant for test, so that a short run
+reaches the wrap, and from 0xFFFF a loss takes COUNT to 0x0000. The write
+has no value check. Unlike the configuration registers, LOSSES is not sent
+with a command, so its write is accepted while CMD_BUSY.
+
+A loss whose count update falls on the edge at which the write takes
+effect would be lost if the write simply won. The write wins at that edge,
+and a one-bit register (losses_deferred) keeps the loss, which is added at
+the next edge. The next LOSSES write takes effect at least 2 hclk cycles
+later and the next loss a whole acquisition later, so the deferred add
+meets neither. A loss counted one edge before the write takes effect is
+overwritten by it and lost to the preset, which is what a preset in test
+is for. The outcomes at the ports are given in the Trondheim-FSYNC
+interface, section 7.
+
+16.4 Cause crossing
+-------------------
+
+The cause of an UNLOCK event travels with the event on the UNLOCK link.
+Control registers event_unlock_loss beside event_unlock, in the same stage,
+and sets it for a lock loss. In the link the cause passes through two clk
+flops with no reset. cause_pending is loaded with event_unlock_loss by the
+event pulse, and cause_held takes cause_pending when the request is
+launched and holds it until the next launch, through either reset. The
+hclk side reads cause_held only through unlock_arrival, at the fourth
+rising hclk edge after the request rises or later, more than 60 ns after
+the cause was launched. The cause thus crosses as data qualified by the
+request, under the 10 ns maximum delay between the clocks of section 13.4.
+The LOCK and ACQ_FAIL links carry no cause and are as in version 1.
+
+The cause flops have no reset so that no reset can change the cause of an
+arrival that the hclk side has already taken. Every arrival follows a
+launch that reloads cause_held, so no reset value is needed. In the
+four-state check the cause is unknown until the first launch, but it never
+reaches COUNT, whose increment is unlock_arrival AND the cause, with
+unlock_arrival 0 after reset.
+
+A second link for the loss alone is not used. Its synchronizer could
+resolve one hclk cycle before or after that of the UNLOCK link, and a
+reset that asserted between the two arrivals would leave IRQ_STATUS.UNLOCK
+and COUNT in disagreement. With one link and one arrival register they
+agree by construction.
+
+16.5 Resets
+-----------
+
+COUNT, the deferred loss and unlock_arrival are reset by hresetn through
+u_reset_bus, like the other registers of the slave, and are kept through
+rst_n alone. The two ends of the UNLOCK link are reset as in version 1,
+the clk end by u_reset_core_cross and the hclk end by u_reset_bus_cross,
+each by either reset, so every rule of sections 9.2 and 9.3 still holds.
+
+rst_n clears the hclk end of the link at any point of an hclk cycle. In
+version 1 the arrival set IRQ_STATUS.UNLOCK directly, which is harmless for
+one flag bit. The 16 flops of COUNT, fed in the same way, could resolve an
+arrival that the reset cuts short differently, some taking the increment
+and some not. unlock_arrival therefore takes the arrival once, and
+IRQ_STATUS.UNLOCK and COUNT both follow that one flop at the next edge, so
+the flag and all 16 count bits follow one decision. With the cause held
+through the reset, COUNT moves exactly when the flag is set by a loss, and
+a count cannot be torn. As a consequence the flag, and for a loss COUNT,
+can still change one hclk cycle after rst_n falls. An event that
+unlock_arrival took at the last edge before the fall sets them at the
+first edge after it, and one whose arrival the fall cuts within the setup
+time of unlock_arrival sets them at the second edge or not at all.
+
+hresetn clears both ends of the link, unlock_arrival, IRQ_STATUS and COUNT
+together, so a loss in flight is never counted later. event_unlock is a
+one-cycle pulse, and the clk end of every link loses it while
+u_reset_core_cross holds that end in reset, which lasts from the fall of
+hresetn until 2 or 3 clk edges after its rise. Control goes on meanwhile,
+so a loss in that time drops lock and restarts acquisition with no count.
+An event that the clk end takes after its release waits in the link until
+the hclk end leaves reset and is then counted with its flag. After an
+hresetn the flag and COUNT thus read both 0 or both 1. The outcomes at the
+ports are given in the Trondheim-FSYNC interface, section 7.
+
+16.6 Verification
+-----------------
+
+The version 2 testbench is the version 1 testbench with the patches of
+eco/ applied. It expects ID.VERSION to read 0x02 and LOSSES at 0x034 in
+place of the ERROR response of an unmapped offset. It must cover the
+counted and uncounted ways of leaving LOCKED of section 16.2, the preset,
+the wrap, and the cases marked version 2 in the Trondheim-FSYNC interface,
+section 7, the three places of a loss against a LOSSES write among them.
+The resets run must apply rst_n and hresetn in the handshake of a loss and
+of a STOP-caused UNLOCK event, and check that IRQ_STATUS.UNLOCK and COUNT
+agree after each. The four-state reset check reads LOSSES with the other
+registers.
+
+The collisions of dec_fail with START, STOP or PROBE depend on the clk
+cycle in which each reaches control. The delay of dec_fail is fixed
+(section 16.2), but a command crosses a synchronizer, and the interface
+gives its delay only as about 8 clk cycles (section 6.1), so the documents
+do not place the collision at the ports. The testbench places it by
+observing the block. At clock phases of its choice it finds the delays
+from the hclk edges at which sts_irq rises after a dec_fail and after a
+command, and it aims dec_fail with them. This is a known limit of testing
+at the ports alone. The aim holds for the clock phases and synchronizer
+outcomes of the simulation, and an arrival one hclk edge later, which
+section 16.2 allows, is not seen in a simulation without delays.
+
+16.7 New registers and scan
+---------------------------
+
+The registers that version 2 adds are listed below, as the synthesized
+version 2 netlist holds them. They are 26 flops, 3 on clk and 23 on hclk.
+
+======================================== ====== ====== ================================================
+Register                                 Clock  Flops  Content
+======================================== ====== ====== ================================================
+u_control.event_unlock_loss              clk    1      Cause of the UNLOCK event, beside event_unlock
+u_regs.u_unlock_link.cause_pending       clk    1      Cause, loaded with the event pulse
+u_regs.u_unlock_link.cause_held          clk    1      Cause, held from the launch of the request
+u_regs.unlock_arrival                    hclk   1      UNLOCK arrival, for IRQ_STATUS.UNLOCK and COUNT
+u_regs.losses_count[15:0]                hclk   16     COUNT
+u_regs.losses_deferred                   hclk   1      Loss deferred by a LOSSES write
+u_regs.data_write_losses                 hclk   1      LOSSES write select
+u_regs.read_select[13]                   hclk   1      LOSSES read select
+u_regs.write_data[15:13]                 hclk   3      Write-data capture, bits 15 to 13
+======================================== ====== ====== ================================================
+
+The write-data capture bits 15 to 13 are in the RTL of both versions, but
+the synthesis of version 1 removed them, because no register read them.
+Their inputs ahb_hwdata[15:13] have pins but no net in the version 1
+layout. The ECO therefore routes three new nets from the south pins below
+W2 and W3 to the register slave in the north channel, through gap D0 and
+then gap C0 or the free slot, as the other bus nets run (section 11.1).
+The three capture flops are new endpoints of the ahb_* input budget, and
+the repair adds the hold delay that their minimum input delay of 0 ns
+needs.
+
+Every new flop is a scan flop. Chain 7, the only hclk chain, takes the 23
+hclk flops and grows from 332 to 355 flops. The 3 clk flops go to the
+shortest clk chains. Chains 2 and 5 hold 2,429 flops and the others 2,430,
+so chains 2 and 5 take one each, and the third goes to the clk chain where
+it adds least wire. The clk chains then hold 2,430 or 2,431 flops, within
+one flop of each other. Each new flop is inserted between the two
+neighbours of its chain where it adds least wire, and never at a chain's
+tail, whose flop drives scan_out.
+
+The new logic comes to the 26 flops and about 120 gates for the
+incrementer, the preset multiplexer, the deferred add, the address decode,
+the read multiplexer and the cause enables. With the port buffers of the
+three new nets, the buffers and resizes of the repair and the scan
+splices, the change should come to a few hundred cells.
+
+16.8 Limits of the functional ECO
+---------------------------------
+
+The functional ECO keeps the floorplan, outline, pins, pin order and
+macros of level fsync_eco. Its goals are shares of the 96,860 standard-cell
+instances of the kit-updated database of run 75, counted from its DEF
+without fill and tap cells, as in section 15.2. Sign-off reads the counts
+from its own frozen figures. The goals are listed below.
+
+============== ============================================ ============= ======
+Goal           Figures                                      Limit         Cells
+============== ============================================ ============= ======
+Changed cells  cells_added + cells_removed + cells_resized  at most 1 %   968
+Moved cells    cells_moved                                  at most 0.5 % 484
+============== ============================================ ============= ======
+
+The limit on changed cells is about three times the expected change of
+section 16.7, and a larger change would mean that the ECO had rebuilt
+logic beyond the new registers. Unchanged cells are locked while the edit
+is legalized, so few cells should move.
+
+16.9 Flow and checks
+--------------------
+
+Level fsync_feco is built on the routed database of level fsync_eco in the
+steps below.
+
+Synthesis
+    The version 2 RTL is synthesized with the project's synthesis script,
+    which excludes the banned cells (section 13.5). This netlist is
+    files.synth of the sign-off configuration fsync_feco, so the
+    equivalence check of sign-off compares the ECO netlist with it.
+
+Plan
+    The functions of the synthesized version 2 netlist and of the netlist
+    of the kit-updated database are compared endpoint by endpoint, each in
+    terms of register outputs and ports, which gives the endpoints that
+    changed. Only their cones are copied into the database, and an existing
+    net of equal function serves as a cut point wherever there is one.
+    Cells left with no load are removed. The new flops are scan flops,
+    stitched as in section 16.7.
+
+Layout
+    The edit is placed and legalized with the unchanged cells locked,
+    routed incrementally and repaired, with the kit update's extraction
+    rules and without the banned cells.
+
+Report
+    The ECO database is extracted and timed afresh.
+
+The sign-off configuration fsync_feco has the limits of the fsync level
+and the kit update's extraction rules at each corner. Its [frozen] table
+keeps the ports, pins, pin order and outline of the kit-updated database.
+It does not keep the logic, which the ECO changes, and the equivalence
+check with the version 2 netlist proves the logic instead. Its goals are
+those of section 16.8. It declares the path from
+u_regs.u_unlock_link.cause_held to COUNT and the deferred loss as a
+crossing qualified by the UNLOCK request (section 16.4).
+
+The own checks of section 14.3 run on fsync_feco as listed below:
+
+* equivalence of the ECO netlist with the version 2 RTL,
+* a check that the ECO netlist holds no banned cell, and one that every
+  macro keeps the place, orientation and FIXED status of the kit-updated
+  layout,
+* a scan shift simulation of the ECO netlist through all 8 chains, at the
+  lengths of section 16.7,
+* the floorplan and scan check of its DEF,
+* the four-state reset check of the version 2 RTL, with LOSSES among the
+  registers read.
