@@ -1563,9 +1563,9 @@ place of the ERROR response of an unmapped offset. It must cover the
 counted and uncounted ways of leaving LOCKED of section 16.2, the preset,
 the wrap, and the cases marked version 2 in the Trondheim-FSYNC interface,
 section 7, the three places of a loss against a LOSSES write among them.
-The resets run must apply rst_n and hresetn in the handshake of a loss and
-of a STOP-caused UNLOCK event, and check that IRQ_STATUS.UNLOCK and COUNT
-agree after each. The four-state reset check reads LOSSES with the other
+The bench must apply rst_n and hresetn in the handshake of a loss, and
+rst_n in that of a STOP-caused UNLOCK event, and check that
+IRQ_STATUS.UNLOCK and COUNT agree after each. The four-state reset check reads LOSSES with the other
 registers.
 
 The collisions of dec_fail with START, STOP or PROBE depend on the clk

@@ -65,7 +65,7 @@ rcx  = "build/eco/rules/rules.min.calibre"
 scheme = "qualified"
 from   = ["u_regs.u_unlock_link.cause_held"]
 to     = ["u_regs.losses_count*", "u_regs.losses_deferred"]
-reason = "the cause of an UNLOCK event is loaded with its request and held while the request is high, and the hclk side reads it only in the cycle in which the synchronized request arrives"
+reason = "the cause of an UNLOCK event is loaded when its request is launched and held until the next launch, and the hclk side reads it only through the register that takes the synchronized arrival"
 
 # -----------------------------------------------------------------------------
 # Structure
