@@ -332,3 +332,138 @@ includes, and the table names the test or run that covers it.
      - Section 11.4 now gives the reason that the flow settings give: the
        global-routing cells along a pin edge lose little capacity to the macro.
      - Section 11.4.
+
+2 Version 2
+===========
+
+The change that adds LOSSES (Trondheim-FSYNC specification, section 16) was
+shaped by a change review of the request, whose findings are CR-1 to CR-4
+below. A reviewer who had only the statement of work and the version 2
+documents then tried to break the change and found FR2-1 to FR2-10. The
+RTL and the documents were changed for each, and the table names the test
+that covers it. Bench cases are those of the version 2 bench (eco/), named
+by run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - A count that software clears by a write loses a loss that arrives
+       between its read and its write, most often when losses are frequent.
+     - Medium
+     - COUNT counts modulo 65,536 and is never cleared in operation. A write
+       presets it for test, and a loss that meets the write is added one
+       cycle later.
+     - Run decfail: the wrap from a preset of 0xFFFF, and LOSSES writes
+       whose first and second data-phase cycles, and the cycle after, meet a
+       loss's arrival.
+   * - CR-2
+     - Settings shared by every level name the version 1 design file and
+       its unread write-data bits, so a version 2 level that includes them
+       compares with the version 1 RTL and bench.
+     - Medium
+     - fsync_version1.toml holds them for fsync and fsync_eco, whose merged
+       settings were compared key by key and are unchanged. fsync_feco.toml
+       names its own design file and unread inputs.
+     - The sign-off runs of all three levels.
+   * - CR-3
+     - The own checks read only the frozen level's netlist, chain file, DEF
+       and RTL, so new flops of the ECO, or unequal chains, pass unseen.
+     - Medium
+     - Each own check also runs on level fsync_feco, and new flops go to the
+       shortest chains of their clock.
+     - make targets feco-bench and feco-xcheck. The layout checks of
+       fsync_feco are not yet written.
+   * - CR-4
+     - A second crossing for the loss can resolve one hclk cycle apart from
+       the UNLOCK event, and a reset between them sets IRQ_STATUS.UNLOCK
+       without counting, or counts without it.
+     - Low
+     - The cause travels with the UNLOCK event as a held bit, read through
+       one arrival register (section 16.4).
+     - The qualified crossing entry of fsync_feco.toml, and run resets:
+       rst_n and hresetn inside the handshake of a loss, LOSSES and
+       IRQ_STATUS read after each.
+   * - FR2-1
+     - rst_n falling inside the handshake of a loss clears the cause, or
+       reaches the enables of the 16 count flops while they sample, so that
+       the flag is set and the count is not, or the count is torn.
+     - High
+     - The cause flops have no reset and hold until the next launch. One
+       register, unlock_arrival, takes the arrival for the flag and the
+       count, so both follow one decision.
+     - Run resets: rst_n before the request rises, at the synchronizer and
+       after the arrival, with COUNT equal to the preset plus the flag after
+       each. A torn count needs cell delays and is not shown by the bench
+       (tb/README.rst, section 6.4).
+   * - FR2-2
+     - dec_fail meeting PROBE was counted by one rule and not by another.
+     - Medium
+     - Only START or STOP in the same cycle takes the cause. PROBE and a
+       CTRL write of 0 have none.
+     - Run decfail: PROBE and dec_fail reaching control in one cycle,
+       counted, with PROBE served.
+   * - FR2-3
+     - A loss during hresetn or in its release window was not covered.
+     - Medium
+     - Section 16.2 and the interface give the outcome: the flag and COUNT
+       both 0 or both 1.
+     - Run resets: dec_fail while hresetn is low and in the first and third
+       clk cycles after it rises.
+   * - FR2-4
+     - An hclk end of the UNLOCK link reset by hresetn alone would let an
+       event land after rst_n fell, against section 9.3.
+     - Medium
+     - The link's ends are reset as in version 1. The flag is set one hclk
+       cycle later than in version 1, which section 16.1 states.
+     - Run decfail: rst_n in the handshake of a STOP-caused UNLOCK, flag at
+       the expected edge or not at all, COUNT unchanged. The version 1
+       reset checks still pass.
+   * - FR2-5
+     - Version 1 text that version 2 changes was not marked.
+     - Medium
+     - Sections 9.2, 9.3, 13.4, 14.2 and 14.3 say what differs in version 2.
+     - Reading of the specification.
+   * - FR2-6
+     - The collisions could not be placed from the ports, and the rules
+       were stated twice in different words.
+     - Medium
+     - The port outcomes stand once, in the interface. The bench measures
+       the delays of dec_fail and of a command at the ports and aims each
+       collision from them.
+     - Run decfail: dec_fail with START and with STOP in one cycle, each
+       checked against the UNLOCK edge aimed at.
+   * - FR2-7
+     - The functional ECO had no defined flow, proof or measure of its
+       goals.
+     - High
+     - Section 16.9 gives the flow, the sign-off configuration with its
+       [frozen] table and goals on sign-off's own figures, and the own
+       checks.
+     - The sign-off run of fsync_feco, not yet run.
+   * - FR2-8
+     - The new flops had no scan plan.
+     - Medium
+     - Every new flop is a scan flop, in the shortest chains of its clock
+       (section 16.7).
+     - The scan shift simulation and the scan check of fsync_feco, not yet
+       run.
+   * - FR2-9
+     - Write-data bits 15:13 drive no net in the version 1 layout, so the
+       ECO needs three capture flops and three new nets.
+     - Low
+     - Counted in the inventory of section 16.7.
+     - Run ahb: LOSSES written and read back with bits 13 to 15 set.
+   * - FR2-10
+     - The difference of two reads has no bound on the time between them.
+     - Low
+     - Section 16.2 gives the shortest time between losses (about 160 us)
+       and so reads at most 10 s apart, and a new base after hresetn.
+     - Not tested. The bound follows from the acquisition times of
+       sections 4.4, 6.6 and 7.4.
