@@ -72,6 +72,8 @@ export LAYOUT_SDC     := $(abspath constraints/fsync_func.sdc)
 # Targets
 # -----------------------------------------------------------------------------
 
+.PHONY: feco-src feco-synth feco-bench feco-xcheck feco-signoff-quick feco-plan feco-plan-check feco-edit feco
+.PHONY: feco-equiv-edit feco-check-edit feco-equiv feco-check-routed feco-check feco-scan-sim
 .PHONY: help model views synth floorplan place route gds picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim equiv handoff check-routed signoff-routed signoff ci clean eco check-eco check-eco-faults signoff-eco eco-handoff
 
 help:
@@ -280,7 +282,137 @@ eco-handoff: $(ECO_HANDOFF)/$(TOP).lef $(HANDOFF_CORNERS:%=$(ECO_HANDOFF)/$(TOP)
 	@ls -l $(ECO_HANDOFF)
 
 signoff-eco: eco check-eco
-	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) --record
+	$(call level_signoff,fsync_eco)
+
+# -----------------------------------------------------------------------------
+# Version 2: functional ECO on the kit-updated database (level fsync_feco)
+# -----------------------------------------------------------------------------
+
+# Version 2's RTL and bench are version 1's with the patches of eco/ applied
+# to a copy, so that version 1 stays buildable as released
+FECO_DIR       := build/feco
+FECO_SRC       := $(FECO_DIR)/src
+FECO_PATCHES   := eco/version2_rtl.patch eco/version2_bench.patch
+FECO_JSON      := design_feco.json
+FECO_TOML      := signoff/fsync_feco.toml
+FECO_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FECO_JSON)"))["files"]))')
+FECO_SYNTH_DIR := $(FECO_DIR)/synth
+FECO_NETLIST   := $(FECO_SYNTH_DIR)/$(TOP).v
+FECO_PATCHED   := $(FECO_SRC)/patched.txt
+FECO_RULES     := $(FECO_DIR)/rules/rules.max.calibre
+
+$(FECO_PATCHED): $(RTL_FILES) $(wildcard tb/*.sv tb/*.rst tb/models/*.v) $(FECO_PATCHES)
+	rm -rf $(FECO_SRC)
+	mkdir -p $(FECO_SRC)
+	cp -r rtl tb $(FECO_SRC)/
+	for patch in $(FECO_PATCHES); do \
+	  patch -p1 --batch --forward -d $(FECO_SRC) < $$patch > $(FECO_SRC)/patch.log 2>&1 \
+	    || { cat $(FECO_SRC)/patch.log; exit 1; }; \
+	done
+	sha256sum $(FECO_PATCHES) > $@
+
+feco-src: $(FECO_PATCHED)
+
+$(FECO_NETLIST): $(FECO_PATCHED) $(SDC_FILES) tools/synth.tcl $(SRAM_LIBERTY) $(SRAM_LEF)
+	mkdir -p $(FECO_SYNTH_DIR)
+	$(SYNTHESIZE) $(FECO_SYNTH_DIR) $(SRAM_LIBERTY) $(SRAM_LEF) $(FECO_RTL) > $(FECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(FECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042' $(FECO_SYNTH_DIR)/synth.log || true
+
+feco-synth: $(FECO_NETLIST)
+
+# The bench and the four-state reset check on version 2
+feco-bench: $(FECO_PATCHED)
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(FECO_JSON) BENCH_DIR=$(FECO_DIR)/bench
+
+feco-xcheck: $(FECO_PATCHED)
+	XCHECK_BENCH=$(FECO_SRC)/tb/fsync_xcheck_tb.sv tools/xcheck.sh $(CHECKS_DIR)/feco_xcheck $(FECO_RTL)
+
+# Mutants of version 2 run in make signoff; in CI they would add about 40
+# minutes to a run that aims at 30
+FECO_SIGNOFF_QUICK := lock,design,bench,coverage
+
+feco-signoff-quick: $(FECO_PATCHED) $(FECO_RULES)
+	signoff run $(FECO_TOML) --only $(FECO_SIGNOFF_QUICK) --out build/signoff/fsync_feco_quick
+
+# Netlist plan: the kit-updated netlist against version 2's synthesis, with
+# the changed cones and the nets that they reuse. Its check applies the plan
+# to the netlist and compares every endpoint with version 2's.
+FECO_PLAN   := $(FECO_DIR)/plan.json
+FECO_EDIT   := $(FECO_DIR)/1_edit
+FECO_FINAL  := $(FECO_DIR)/final
+FECO_CHAINS := $(PHYSICAL_DIR)/scan_chains.txt
+FECO_COMMON := eco/feco_edit.tcl eco/feco_common.tcl $(ECO_COMMON) $(FECO_RULES)
+
+$(FECO_PLAN): $(ECO_FINAL).v $(ECO_FINAL).def $(FECO_NETLIST) scripts/feco_plan.py $(SRAM_LIBERTY)
+	mkdir -p $(FECO_DIR)
+	python3 scripts/feco_plan.py plan --database $(ECO_FINAL).v --def $(ECO_FINAL).def \
+	  --netlist $(FECO_NETLIST) --sram-liberty $(SRAM_LIBERTY) --out $@ > $(FECO_DIR)/plan.log 2>&1 \
+	  || { tail -20 $(FECO_DIR)/plan.log; exit 1; }
+	grep -E '^feco_plan: [a-z_]+ +[0-9]+$$' $(FECO_DIR)/plan.log
+
+feco-plan: $(FECO_PLAN)
+
+feco-plan-check: $(FECO_PLAN)
+	python3 scripts/feco_plan.py check --database $(ECO_FINAL).v --netlist $(FECO_NETLIST) \
+	  --sram-liberty $(SRAM_LIBERTY) --plan $(FECO_PLAN) --patched $(FECO_DIR)/plan_patched.v
+
+# Extraction rules of the kit update, as for the kit-update ECO
+$(FECO_RULES): scripts/kit_update_rules.py
+	python3 scripts/kit_update_rules.py --kit-rules '$(KIT_RULES)' --out $(FECO_DIR)/rules
+
+feco_env = FECO_DIR=$(abspath $(FECO_DIR)) FECO_BASE=$(abspath $(ECO_FINAL).odb) FECO_CHAINS=$(abspath $(FECO_CHAINS))
+
+# The plan edited into the kit-updated database, placed and stitched, alone:
+# the equivalence and scan checks of the edit read it
+$(FECO_EDIT).odb $(FECO_EDIT).def $(FECO_EDIT).v &: $(FECO_PLAN) $(ECO_FINAL).odb eco/feco_edit.tcl eco/feco_common.tcl $(FLOW_COMMON)
+	$(feco_env) $(LAYOUT_RUN) -log $(FECO_DIR)/1_edit.log eco/feco_edit.tcl > /dev/null \
+	  || { tail -30 $(FECO_DIR)/1_edit.log; exit 1; }
+	sed -n '4,20p' $(FECO_DIR)/1_edit.rpt
+
+feco-edit: $(FECO_EDIT).odb
+
+# The same edit in a session that the router follows, routed and repaired
+# under the kit update's rules: the database of level fsync_feco
+$(FECO_FINAL).odb $(FECO_FINAL).def $(FECO_FINAL).v $(FECO_DIR)/scan_chains.txt &: $(FECO_PLAN) $(ECO_FINAL).odb eco/feco_route.tcl $(FECO_COMMON)
+	$(feco_env) ECO_DIR=$(abspath $(FECO_DIR)) LAYOUT_DIR=$(abspath $(ECO_DIR)) \
+	  $(LAYOUT_RUN) -log $(FECO_DIR)/route.log eco/feco_route.tcl > /dev/null \
+	  || { tail -30 $(FECO_DIR)/route.log; exit 1; }
+	cat $(FECO_DIR)/route.rpt
+
+$(FECO_DIR)/report.rpt: $(FECO_FINAL).odb eco/report.tcl $(ECO_COMMON) $(FECO_RULES)
+	ECO_DIR=$(abspath $(FECO_DIR)) $(LAYOUT_RUN) -log $(FECO_DIR)/report.log eco/report.tcl > /dev/null \
+	  || { tail -30 $(FECO_DIR)/report.log; exit 1; }
+
+$(FECO_FINAL).gds: $(FECO_FINAL).def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $(FECO_FINAL).def --out $@ > $(FECO_DIR)/merge_gds.log 2>&1 \
+	  || { tail -20 $(FECO_DIR)/merge_gds.log; exit 1; }
+	tail -1 $(FECO_DIR)/merge_gds.log
+
+feco: $(FECO_FINAL).gds $(FECO_DIR)/report.rpt
+	@cat $(FECO_DIR)/1_edit.rpt $(FECO_DIR)/route.rpt $(FECO_DIR)/report.rpt 2> /dev/null | head -120
+
+# Own checks of level fsync_feco: equivalence of the edit and of the routed
+# netlist with version 2's RTL, floorplan and scan checks, banned cells and
+# macros, and the scan shift simulation of the routed netlist
+feco-equiv-edit: $(FECO_EDIT).v $(FECO_PATCHED)
+	tools/equiv.sh $(FECO_DIR)/equiv_edit $(FECO_EDIT).v $(FECO_SYNTH_DIR)/stages $(SRAM_LIBERTY) $(FECO_RTL)
+
+feco-check-edit: $(FECO_EDIT).def
+	python3 scripts/check_floorplan.py --def $(FECO_EDIT).def --chains $(FECO_DIR)/scan_chains.txt
+
+feco-equiv: $(FECO_FINAL).v $(FECO_PATCHED)
+	tools/equiv.sh $(FECO_DIR)/equiv $(FECO_FINAL).v $(FECO_SYNTH_DIR)/stages $(SRAM_LIBERTY) $(FECO_RTL)
+
+feco-check-routed: $(FECO_FINAL).def
+	python3 scripts/check_floorplan.py --def $(FECO_FINAL).def --chains $(FECO_DIR)/scan_chains.txt
+
+feco-check: $(FECO_FINAL).gds
+	python3 scripts/check_banned.py $(FECO_FINAL).v $(BANNED_ARGS)
+	python3 scripts/check_macros.py $(PHYSICAL_DIR)/final.def $(FECO_FINAL).def --master $(SRAM)
+
+feco-scan-sim: $(FECO_FINAL).v
+	tools/scan_sim.sh $(CHECKS_DIR)/feco_scan $(FECO_FINAL).v $(FECO_DIR)/scan_chains.txt
 
 # OpenROAD draws the picture, with no display
 picture: $(PLACED_DEF)
@@ -346,22 +478,69 @@ signoff-routed: $(FINAL_GDS)
 	signoff run $(SIGNOFF_TOML) --only $(SIGNOFF_ROUTED) --out build/signoff-routed
 
 # The whole sign-off on the routed design, and the project's own checks
-# The whole run at eight jobs was stopped by the out-of-memory killer (45 GB)
-SIGNOFF_JOBS ?= 4
+#
+# A whole run of the sign-off command does not fit this machine (48 GiB, no
+# swap) at any job count (signoff/pending, row signoff-memory). Its rtl check
+# alone takes the command's own process to 40 GiB, as it loads each reading
+# of the flat RTL as a netlist, and the other checks leave another 16 GiB in
+# it. Whole runs at -j 4 and -j 2 were stopped by the out-of-memory killer
+# (runs/r13_memory.rst). Each level's checks therefore run in three parts,
+# one after the other, each in a session of its own: the rtl check alone,
+# the mutants alone, and every other check. SIGNOFF_WHOLE=1 gives whole runs
+# instead, on a machine with more memory.
+SIGNOFF_WHOLE ?= 0
+SIGNOFF_PARTS := rtl mutants rest
+
+SIGNOFF_ONLY_rtl     := rtl
+SIGNOFF_ONLY_mutants := mutants
+SIGNOFF_ONLY_rest    := lock,design,bench,coverage,gatesim,size,equiv,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
+
+# Jobs of each part, from the peaks of runs/r13_memory.rst. The rtl part
+# peaks at 40.4 GiB in the command's own process, which the job count does
+# not change; at -j 2 its two readings of the RTL run side by side (24 GiB
+# together, early in the run). Each mutant proof takes up to 13.6 GiB, so
+# the mutants part runs two (27.6 GiB). The rest peaks at 19.9 GiB at -j 4.
+# The whole run, with SIGNOFF_WHOLE=1, took 46.5 GiB at -j 4 before it was
+# stopped.
+SIGNOFF_JOBS         ?= 4
+SIGNOFF_JOBS_rtl     := 2
+SIGNOFF_JOBS_mutants := 2
+SIGNOFF_JOBS_rest    := 4
+
+# Each run is a session of its own (scripts/run_session.py), which samples
+# the memory of every process of the run into build/memory and ends
+# whatever the run leaves behind, so that no tool of a failed or killed run
+# goes on beside the next step.
+MEMORY_DIR := build/memory
+
+session_run = mkdir -p $(MEMORY_DIR) && python3 scripts/run_session.py --samples $(MEMORY_DIR)/$(1).jsonl \
+  --summary $(MEMORY_DIR)/$(1).txt --label-root build/signoff/$(1) -- signoff run $(2) --out build/signoff/$(1)
+
+whole_run = $(call session_run,$(1),signoff/$(1).toml -j $(SIGNOFF_JOBS) --record)
+
+part_run = $(call session_run,$(1)_$(2),signoff/$(1).toml --only $(SIGNOFF_ONLY_$(2)) -j $(SIGNOFF_JOBS_$(2)) \
+  $(if $(filter rest,$(2)),--record))
+
+# A level's sign-off: the whole run, or its parts; fails when any fails
+level_signoff = $(if $(filter 1,$(SIGNOFF_WHOLE)),$(call whole_run,$(1)),status=0; \
+  $(foreach part,$(SIGNOFF_PARTS),{ $(call part_run,$(1),$(part)); } || status=1;) \
+  [ $$status -eq 0 ])
 
 # Each own check runs and reports; a failed one fails the target after the
-# sign-off run, which runs whatever they gave
+# sign-off runs, which run whatever they gave
 # Both levels: the frozen design, then the kit-update ECO on it
 signoff: $(FINAL_GDS) handoff
 	@failed=""; \
 	for check in check-routed scan-sim equiv xcheck; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
+	( $(call level_signoff,fsync) ) || failed="$$failed signoff"; \
 	for check in eco check-eco check-eco-faults eco-handoff; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(ECO_TOML) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff-eco"; \
+	( $(call level_signoff,fsync_eco) ) || failed="$$failed signoff-eco"; \
+	echo "make signoff: $$((SECONDS / 60)) minutes after the GDS and hand-off views, memory in $(MEMORY_DIR):"; \
+	grep -h -A1 'run_session: signoff' $(MEMORY_DIR)/*.txt 2> /dev/null | grep -v '^--'; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # -----------------------------------------------------------------------------
@@ -411,10 +590,13 @@ bench:
 # A failed step that signoff/pending lists under its own name (a key without
 # a colon) is open: it is shown, and it does not fail CI.
 CI_STEPS := model signoff-quick bench xcheck synth floorplan place early layout-check check-floorplan scan-sim \
-            route gds check-routed equiv signoff-routed eco check-eco check-eco-faults
+            route gds check-routed equiv signoff-routed eco check-eco check-eco-faults \
+            feco-bench feco-xcheck feco-signoff-quick feco-synth feco-plan-check feco feco-equiv feco-check-routed \
+            feco-check feco-scan-sim
 CI_NEEDS := floorplan:synth place:floorplan early:place layout-check:place check-floorplan:place scan-sim:place \
             route:place gds:route check-routed:route equiv:route signoff-routed:gds eco:route check-eco:eco \
-            check-eco-faults:route
+            check-eco-faults:route feco-plan-check:eco feco:eco feco-equiv:feco feco-check-routed:feco \
+            feco-check:feco feco-scan-sim:feco
 PENDING  := signoff/pending
 
 ci:

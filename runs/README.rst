@@ -353,6 +353,56 @@ The table lists the runs that decided something, failed ones included.
      - n/a
      - n/a
      - 0
+   * - 76
+     - fe49eb5
+     - whole sign-off run of run 74 at -j 4, memory sampled: stopped by the out-of-memory killer at 1,193 s (r13)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 77
+     - fe49eb5
+     - whole sign-off run of run 74 at -j 2: stopped by the out-of-memory killer at 2,087 s, the command itself at 42.3 GiB (r13)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 78
+     - fe49eb5
+     - sign-off rtl check alone on run 74 at -j 2: PASS, 1,965 s, peak 40.4 GiB (r13)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 79
+     - fe49eb5
+     - sign-off, every check but rtl and mutants, on run 74 at -j 4: 28 passed, 1,601 s, peak 19.9 GiB (r13)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 80
+     - fe49eb5
+     - sign-off mutants alone on run 74 at -j 2: open as listed (25 of 30), 1,365 s, peak 27.6 GiB (r13)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Utilization follows the specification's definition (cells and taps over the
 core outside the macros and their halos; fill left out after routing). Run 4
@@ -389,5 +439,6 @@ The records below give the report lines, the cause and the decision.
  r12_eco.rst                Kit-update ECO: the misses of run 71 closed, release run (runs 72 to 75)
  r12_eco.png                Picture of run 75
  r12_signoff.txt            Excerpt of make signoff on a clean checkout of fe49eb5 (runs 74 and 75)
+ r13_memory.rst             Memory of the sign-off runs, and make signoff in three parts (runs 76 to 80)
  signoff.csv                Figures of the whole sign-off runs on run 74 (fsync) and run 75 (fsync_eco), written by the sign-off command
 =========================  ===================================================
