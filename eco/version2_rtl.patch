@@ -211,7 +211,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
      // Interrupts: an arriving event wins over a clear in the same cycle
      always_ff @(posedge hclk or negedge bus_reset_n) begin
          if (!bus_reset_n) begin
-@@ -311,14 +333,35 @@
+@@ -311,14 +333,43 @@
              sts_irq <= 1'b0;
          end else begin
              if (write_accept && data_write_irq_status) begin
@@ -227,7 +227,13 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
  
 +    // Lock losses caused by the decoder, counted as their UNLOCK events arrive
 +    logic [15:0] losses_count;
++    logic [15:0] losses_plus_one;
 +    logic        losses_deferred;
++
++    // The increment comes from the count alone and the arrival only enables
++    // it, so that the path from the held cause, timed against the crossing's
++    // 10 ns, is a few gates long
++    assign losses_plus_one = losses_count + 16'd1;
 +
 +    // A loss that meets a LOSSES write is added one cycle later, so that the
 +    // written value is what a read right after the write returns and the loss
@@ -241,7 +247,9 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
 +            losses_count <= write_data[15:0];
 +            losses_deferred <= arrived_loss;
 +        end else begin
-+            losses_count <= losses_count + {15'd0, losses_deferred | arrived_loss};
++            if (losses_deferred || arrived_loss) begin
++                losses_count <= losses_plus_one;
++            end
 +            losses_deferred <= 1'b0;
 +        end
 +    end
@@ -249,7 +257,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
      // ------------------------------------------------------------------------
      // Command crossing
      // ------------------------------------------------------------------------
-@@ -358,27 +401,36 @@
+@@ -358,27 +409,36 @@
          .clk                (clk),
          .core_cross_reset_n (core_cross_reset_n),
          .event_pulse        (event_lock),
@@ -290,7 +298,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
      );
  
      // ------------------------------------------------------------------------
-@@ -474,13 +526,13 @@
+@@ -474,13 +534,13 @@
      assign candidates_field = 8'(CANDIDATES);
  
      // One AND-OR level behind the registered select
@@ -307,7 +315,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
          read_value[INDEX_CTRL] = {23'd0, command_busy, 8'd0};
          read_value[INDEX_PASS_RANGE] = {6'd0, pass_last, 6'd0, pass_first};
          read_value[INDEX_ACQ_CONFIG] = {20'd0, tries, iterations, 1'b0, snapshots};
-@@ -492,9 +544,10 @@
+@@ -492,9 +552,10 @@
          read_value[INDEX_LOCK_OFFSET] = {19'd0, mirror_lock_offset};
          read_value[INDEX_PASS_CYCLES] = {16'd0, mirror_pass_cycles};
          read_value[INDEX_PROBE_DATA] = {mirror_probe_done & probe_ready, 15'd0, mirror_probe_score};

@@ -45,17 +45,17 @@ max    = 0.5
 [[corner]]
 name = "ss_100C_1v60"
 role = "slow"
-rcx  = "build/eco/rules/rules.max.calibre"
+rcx  = "build/feco/rules/rules.max.calibre"
 
 [[corner]]
 name = "tt_025C_1v80"
 role = "typical"
-rcx  = "build/eco/rules/rules.nom.calibre"
+rcx  = "build/feco/rules/rules.nom.calibre"
 
 [[corner]]
 name = "ff_n40C_1v95"
 role = "fast"
-rcx  = "build/eco/rules/rules.min.calibre"
+rcx  = "build/feco/rules/rules.min.calibre"
 
 # -----------------------------------------------------------------------------
 # Crossings of version 2
