@@ -73,7 +73,7 @@ export LAYOUT_SDC     := $(abspath constraints/fsync_func.sdc)
 # -----------------------------------------------------------------------------
 
 .PHONY: feco-src feco-synth feco-bench feco-xcheck feco-signoff-quick feco-plan feco-plan-check feco-edit feco
-.PHONY: feco-equiv-edit feco-check-edit feco-equiv feco-check-routed feco-check feco-scan-sim
+.PHONY: feco-equiv-edit feco-check-edit feco-equiv feco-check-routed feco-check feco-scan-sim feco-handoff
 .PHONY: help model views synth floorplan place route gds picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim equiv handoff check-routed signoff-routed signoff ci clean eco check-eco check-eco-faults signoff-eco eco-handoff
 
 help:
@@ -96,12 +96,19 @@ help:
 	@echo "make equiv            equivalence of the routed netlist with the RTL"
 	@echo "make signoff-quick    sign-off lock, design, bench and coverage (MUTANTS=1 adds mutants)"
 	@echo "make signoff-routed   sign-off layout and timing checks on the routed design"
-	@echo "make signoff          both levels: GDS, hand-off views, own checks and the whole sign-off runs"
+	@echo "make signoff          every level: GDS, hand-off views, own checks and the sign-off runs"
 	@echo "make eco              kit-update ECO on the routed design: rules, measure, repair, GDS"
 	@echo "make check-eco        no banned cell and no moved macro in the ECO database"
 	@echo "make check-eco-faults each ECO check fails on a bad input"
 	@echo "make eco-handoff      hand-off views of the ECO database in $(ECO_DIR)/handoff"
 	@echo "make signoff-eco      the whole sign-off run of the ECO level"
+	@echo "make feco-src         version 2's RTL and bench: the patches of eco/ on a copy"
+	@echo "make feco-bench       every bench run on version 2 (feco-xcheck: its reset check)"
+	@echo "make feco-synth       synthesis of version 2"
+	@echo "make feco-plan        version 2's changed cones planned on the kit-updated netlist"
+	@echo "make feco             functional ECO: edit, routing and repair, report, GDS"
+	@echo "make feco-equiv       equivalence of the ECO netlist with version 2's RTL"
+	@echo "make feco-handoff     hand-off views of the functional ECO database"
 	@echo "make ci               the CI sequence, timed step by step"
 
 # -----------------------------------------------------------------------------
@@ -411,6 +418,26 @@ feco-check: $(FECO_FINAL).gds
 	python3 scripts/check_banned.py $(FECO_FINAL).v $(BANNED_ARGS)
 	python3 scripts/check_macros.py $(PHYSICAL_DIR)/final.def $(FECO_FINAL).def --master $(SRAM)
 
+# Hand-off views of level fsync_feco, by the frozen flow's view script
+FECO_HANDOFF := $(FECO_DIR)/handoff
+
+feco_handoff_run = LAYOUT_DIR=$(abspath $(FECO_DIR)) HANDOFF_VIEW=$(1) $(LAYOUT_RUN) \
+  -log $(FECO_DIR)/13_views_$(1).log flow/13_views.tcl > /dev/null \
+  || { tail -30 $(FECO_DIR)/13_views_$(1).log; exit 1; }
+
+$(FECO_HANDOFF)/$(TOP).lef: $(FECO_DIR)/report.rpt $(VIEWS_COMMON)
+	$(call feco_handoff_run,abstract)
+
+$(FECO_HANDOFF)/$(TOP).%.lib: $(FECO_DIR)/report.rpt $(VIEWS_COMMON)
+	$(call feco_handoff_run,$*)
+
+$(FECO_HANDOFF)/$(TOP).gds: $(FECO_FINAL).gds
+	mkdir -p $(FECO_HANDOFF)
+	cp $< $@
+
+feco-handoff: $(FECO_HANDOFF)/$(TOP).lef $(HANDOFF_CORNERS:%=$(FECO_HANDOFF)/$(TOP).%.lib) $(FECO_HANDOFF)/$(TOP).gds
+	@ls -l $(FECO_HANDOFF)
+
 feco-scan-sim: $(FECO_FINAL).v
 	tools/scan_sim.sh $(CHECKS_DIR)/feco_scan $(FECO_FINAL).v $(FECO_DIR)/scan_chains.txt
 
@@ -528,7 +555,8 @@ level_signoff = $(if $(filter 1,$(SIGNOFF_WHOLE)),$(call whole_run,$(1)),status=
 
 # Each own check runs and reports; a failed one fails the target after the
 # sign-off runs, which run whatever they gave
-# Both levels: the frozen design, then the kit-update ECO on it
+# Three levels: the frozen design, the kit-update ECO on it, and version 2
+# as a functional ECO on that
 signoff: $(FINAL_GDS) handoff
 	@failed=""; \
 	for check in check-routed scan-sim equiv xcheck; do \
@@ -539,6 +567,11 @@ signoff: $(FINAL_GDS) handoff
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	( $(call level_signoff,fsync_eco) ) || failed="$$failed signoff-eco"; \
+	for check in feco-src feco-bench feco-xcheck feco feco-plan-check feco-equiv feco-check-routed feco-check \
+	    feco-scan-sim feco-handoff; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	( $(call level_signoff,fsync_feco) ) || failed="$$failed signoff-feco"; \
 	echo "make signoff: $$((SECONDS / 60)) minutes after the GDS and hand-off views, memory in $(MEMORY_DIR):"; \
 	grep -h -A1 'run_session: signoff' $(MEMORY_DIR)/*.txt 2> /dev/null | grep -v '^--'; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -2,6 +2,21 @@
  Trondheim-FSYNC release notes
 =====================================
 
+Release 1.0.1 (in preparation)
+==============================
+
+Release 1.0.1 is release 1.0's design with a ``make signoff`` that fits a
+machine of 48 GiB with no swap. A whole run of the sign-off command does
+not fit at any job count, because the command's own process holds its rtl
+check's readings of the flat RTL (40.4 GiB with the rtl check alone), so
+``make signoff`` runs each level's checks in three parts: the rtl check
+alone, the mutants alone, and every other check, each in a session of its
+own that ends whatever the run leaves behind (Trondheim-FSYNC run record
+r13). On the release layout of level fsync the parts gave the release
+run's result for every check. The target has not yet run from a clean
+checkout, so release 1.0.1 is not made; the open item is the row
+signoff-memory of signoff/pending.
+
 Release 1.0
 ===========
 

@@ -22,7 +22,12 @@ CELL_LIBERTY = os.path.join(PDK_ROOT, "sky130A", "libs.ref", "sky130_fd_sc_hd", 
 SRAM_LIBERTY = os.path.join(PROJECT, "build", "phys", "views",
                             "sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib")
 
-HELD_LOW = ("scan_en", "scan_mode")
+# Only scan_en is held low: the database's scan flops then act as the new
+# netlist's plain ones. scan_mode stays a free input, so that a reset
+# synchronizer's stage and its scan bypass, equal only while scan_mode is
+# low, are never taken for one net (a new flop reset from the stage itself
+# took random resets in shift and broke two chains).
+HELD_LOW = ("scan_en",)
 SCAN_PINS = ("SCD", "SCE")
 CLOCK_LEAF_PREFIX = "clknet_leaf_"
 CONSTANTS = {"1'b0": 0, "1'b1": 1}
