@@ -403,6 +403,46 @@ The table lists the runs that decided something, failed ones included.
      - n/a
      - n/a
      - n/a
+   * - 81
+     - 9dcfe4a
+     - functional ECO of version 2 on run 75: the router left 548, then 2 violations (r14)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+   * - 82
+     - 9dcfe4a
+     - the same, the knots rerouted: 0 violations; 813 slew misses (r14)
+     - -26.935 (flow)
+     - 0.363 / 0.109
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+   * - 83
+     - 9dcfe4a
+     - increment from the count alone, repair at its own area price: 912 slew misses, scan chains 5 and 7 unknown (r14)
+     - -19.998 (flow)
+     - 0.331 / 0.110
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+   * - 84
+     - a82e1a7
+     - scan_mode free in the plan: chain 5 passes, chain 7 wrong; 857 slew misses (r14)
+     - -18.595 (flow)
+     - 0.323 / 0.109
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
 
 Utilization follows the specification's definition (cells and taps over the
 core outside the macros and their halos; fill left out after routing). Run 4
@@ -440,5 +480,6 @@ The records below give the report lines, the cause and the decision.
  r12_eco.png                Picture of run 75
  r12_signoff.txt            Excerpt of make signoff on a clean checkout of fe49eb5 (runs 74 and 75)
  r13_memory.rst             Memory of the sign-off runs, and make signoff in three parts (runs 76 to 80)
+ r14_feco.rst               First functional ECO of version 2 (runs 81 to 84)
  signoff.csv                Figures of the whole sign-off runs on run 74 (fsync) and run 75 (fsync_eco), written by the sign-off command
 =========================  ===================================================
