@@ -97,6 +97,7 @@ help:
 	@echo "make signoff-quick    sign-off lock, design, bench and coverage (MUTANTS=1 adds mutants)"
 	@echo "make signoff-routed   sign-off layout and timing checks on the routed design"
 	@echo "make signoff          every level: GDS, hand-off views, own checks and the sign-off runs"
+	@echo "                      (SIGNOFF_LEVELS=fsync_eco: release 1.0's two levels alone)"
 	@echo "make eco              kit-update ECO on the routed design: rules, measure, repair, GDS"
 	@echo "make check-eco        no banned cell and no moved macro in the ECO database"
 	@echo "make check-eco-faults each ECO check fails on a bad input"
@@ -557,21 +558,33 @@ level_signoff = $(if $(filter 1,$(SIGNOFF_WHOLE)),$(call whole_run,$(1)),status=
 # sign-off runs, which run whatever they gave
 # Three levels: the frozen design, the kit-update ECO on it, and version 2
 # as a functional ECO on that
+# SIGNOFF_LEVELS chooses the levels after fsync, which the others build on:
+# SIGNOFF_LEVELS=fsync_eco gives release 1.0's two levels alone.
+SIGNOFF_LEVELS ?= fsync_eco fsync_feco
+ifneq ($(filter-out fsync_eco fsync_feco,$(SIGNOFF_LEVELS)),)
+$(error SIGNOFF_LEVELS names an unknown level: $(filter-out fsync_eco fsync_feco,$(SIGNOFF_LEVELS)))
+endif
+ifneq ($(filter fsync_feco,$(SIGNOFF_LEVELS)),)
+ifeq ($(filter fsync_eco,$(SIGNOFF_LEVELS)),)
+$(error SIGNOFF_LEVELS: fsync_feco is built on fsync_eco, so it needs fsync_eco too)
+endif
+endif
+
 signoff: $(FINAL_GDS) handoff
 	@failed=""; \
 	for check in check-routed scan-sim equiv xcheck; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	( $(call level_signoff,fsync) ) || failed="$$failed signoff"; \
-	for check in eco check-eco check-eco-faults eco-handoff; do \
+	$(if $(filter fsync_eco,$(SIGNOFF_LEVELS)),for check in eco check-eco check-eco-faults eco-handoff; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	( $(call level_signoff,fsync_eco) ) || failed="$$failed signoff-eco"; \
-	for check in feco-src feco-bench feco-xcheck feco feco-plan-check feco-equiv feco-check-routed feco-check \
-	    feco-scan-sim feco-handoff; do \
+	( $(call level_signoff,fsync_eco) ) || failed="$$failed signoff-eco";) \
+	$(if $(filter fsync_feco,$(SIGNOFF_LEVELS)),for check in feco-src feco-bench feco-xcheck feco feco-plan-check \
+	    feco-equiv feco-check-routed feco-check feco-scan-sim feco-handoff; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	( $(call level_signoff,fsync_feco) ) || failed="$$failed signoff-feco"; \
+	( $(call level_signoff,fsync_feco) ) || failed="$$failed signoff-feco";) \
 	echo "make signoff: $$((SECONDS / 60)) minutes after the GDS and hand-off views, memory in $(MEMORY_DIR):"; \
 	grep -h -A1 'run_session: signoff' $(MEMORY_DIR)/*.txt 2> /dev/null | grep -v '^--'; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
