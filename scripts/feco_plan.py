@@ -28,6 +28,12 @@ SRAM_LIBERTY = os.path.join(PROJECT, "build", "phys", "views",
 # low, are never taken for one net (a new flop reset from the stage itself
 # took random resets in shift and broke two chains).
 HELD_LOW = ("scan_en",)
+# Outputs that the layout's scan insertion drives, tied low in the RTL: the
+# chain's tail gated by scan_mode. With scan_mode free they differ from the
+# new netlist by design, so the plan neither compares nor rewires them, and
+# the check requires their cones to stay as in the database. (Compared, they
+# were rewired to a constant and every chain lost its scan output.)
+INSERTED_OUTPUTS = re.compile(r"^scan_out\[\d+\]$")
 SCAN_PINS = ("SCD", "SCE")
 CLOCK_LEAF_PREFIX = "clknet_leaf_"
 CONSTANTS = {"1'b0": 0, "1'b1": 1}
@@ -1393,15 +1399,48 @@ class Planner:
         self.reconnections.append({"instance": inst, "pin": pin, "from": old_net, "to": target})
 
 
+def is_inserted(key):
+    return key.startswith("port:") and INSERTED_OUTPUTS.match(key[5:]) is not None
+
+
+# The logic cells behind a net, each with its master and pins, and the
+# registers, macros and ports where the cone starts, for comparing a cone
+# between two netlists
+def driver_cone(netlist, net):
+    cone = set()
+    pending, seen = [net], set()
+    while pending:
+        current = pending.pop()
+        if current in seen or current in CONSTANTS:
+            continue
+        seen.add(current)
+        driver = netlist.driver.get(current)
+        if driver is None:
+            cone.add(("undriven", current))
+            continue
+        if driver[0] == "PORT":
+            cone.add(("port", current))
+            continue
+        name, pin = driver
+        if netlist.kind(name) != "logic":
+            cone.add((name, netlist.master(name), pin, current))
+            continue
+        cone.add((name, netlist.master(name), tuple(sorted(netlist.pins_of[name].items()))))
+        cell = netlist.cell(name)
+        pending += [net_in for pin, net_in in netlist.pins_of[name].items() if pin in cell.inputs()]
+    return cone
+
+
 def compare_endpoints(old, new, old_signatures, new_signatures):
     changed, added = [], []
-    keys = {key for key in new_signatures.endpoint if not key.startswith("pin:")}
+    keys = {key for key in new_signatures.endpoint if not key.startswith("pin:") and not is_inserted(key)}
     for key in sorted(keys):
         if key not in old_signatures.endpoint:
             added.append(key)
         elif old_signatures.endpoint[key] != new_signatures.endpoint[key]:
             changed.append(key)
-    missing = sorted(key for key in old_signatures.endpoint if key not in keys and not key.startswith("pin:"))
+    missing = sorted(key for key in old_signatures.endpoint
+                     if key not in keys and not key.startswith("pin:") and not is_inserted(key))
     if missing:
         raise PlanError(f"{len(missing)} endpoints of the database are not in the new netlist, such as {missing[:5]}")
     for key in added:
@@ -1801,8 +1840,17 @@ def command_check(arguments):
                         f"{len(patched_simulator.floating)} floating logic inputs")
     signatures = simulate([patched_simulator, new_simulator], arguments.seed, arguments.passes, arguments.width,
                           [False, False])
-    patched_keys = {key for key in signatures[0].endpoint if not key.startswith("pin:")}
-    new_keys = {key for key in signatures[1].endpoint if not key.startswith("pin:")}
+    patched_keys = {key for key in signatures[0].endpoint if not key.startswith("pin:") and not is_inserted(key)}
+    new_keys = {key for key in signatures[1].endpoint if not key.startswith("pin:") and not is_inserted(key)}
+    # The scan insertion's outputs keep the database's cones
+    inserted = sorted(bit for bit, way in old.ports.items() if way == "output" and is_inserted(f"port:{bit}"))
+    if not inserted:
+        problems.append(f"no output of the database matches {INSERTED_OUTPUTS.pattern}")
+    kept = [bit for bit in inserted if bit in patched.ports and driver_cone(patched, bit) == driver_cone(old, bit)]
+    if len(kept) != len(inserted):
+        lost = sorted(set(inserted) - set(kept))
+        problems.append(f"{len(lost)} scan insertion outputs lost the database's cone: {lost[:8]}")
+    log(f"feco_check: {len(kept)} of {len(inserted)} scan insertion outputs keep the database's cone")
     only_patched, only_new = sorted(patched_keys - new_keys), sorted(new_keys - patched_keys)
     differ = sorted(key for key in patched_keys & new_keys if signatures[0].endpoint[key] != signatures[1].endpoint[key])
     if only_patched:
