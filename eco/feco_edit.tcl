@@ -170,34 +170,48 @@ global_connect
 #  Placement of the new cells
 # -----------------------------------------------------------------------------
 
-# Each new cell goes to the centroid of the pins that it connects, one vote
-# a net; new cells placed in an earlier round vote too. Nets of more than
-# 32 pins vote only when a cell has no other, since a reset or enable tree
-# would pull it away from its logic.
-proc net_centroid {net inst} {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
+# Each new cell goes to the place of least wire: in x and in y, the median
+# of the bounding boxes' edges of the nets that it connects, with the cell
+# itself left out; new cells placed earlier count too. Nets of more than 32
+# pins count only for a cell that has no other placed net by the last round,
+# since a reset or enable tree would pull it away from its logic: counted
+# from the first round, the reset tree drew the count's registers, which
+# connect only to new cells, into the register slave's crowded rows, and
+# their logic followed them. (The centroid of the pins,
+# used first, drew the read multiplexer halfway to the output ports 1.2 mm
+# away and spread the count's incrementer over 600 um, whose x1 gates then
+# drove 0.1 pF each.)
+proc net_box {net inst} {
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
     set other [$iterm getInst]
     if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} {
       continue
     }
     lassign [centre_of $other] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
+    lappend xs $x
+    lappend ys $y
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
-    incr count
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  if {$count == 0} {
+  if {[llength $xs] == 0} {
     return {}
   }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] [llength $xs]]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  if {$count % 2} {
+    return [lindex $sorted [expr {$count / 2}]]
+  }
+  return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
 }
 
 # Leaf drivers of each new register's clock
@@ -228,13 +242,13 @@ proc nearest_leaf {drivers x y} {
   return $best
 }
 
-# A register whose centroid lies farther than the clock tree's sink reach
+# A register whose target lies farther than the clock tree's sink reach
 # from the nearest leaf of its clock is drawn back to 80 % of that reach:
 # a long clock wire costs skew and slew that the later repair cannot mend,
 # while the data wires can be buffered.
 set sink_reach [dbu $clock_sink_reach]
 
-# Rows stop at the macros' halos, so a centroid may fall where no cell can
+# Rows stop at the macros' halos, so a target may fall where no cell can
 # go: each target is taken to the nearest row piece wide enough for it
 set row_boxes [lmap row [$block getRows] {
   set box [$row getBBox]
@@ -257,33 +271,37 @@ proc nearest_row_place {row_boxes x y width} {
   return [lrange $best 0 1]
 }
 
-for {set round 0} {$round < 4} {incr round} {
+set rounds 8
+for {set round 0} {$round < $rounds} {incr round} {
   foreach inst $new_insts {
-    set votes {}
+    set boxes {}
     set wide {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      set centroid [net_centroid $net $inst]
-      if {$centroid eq {}} {
+      set box [net_box $net $inst]
+      if {$box eq {}} {
         continue
       }
-      if {[lindex $centroid 2] > 32} {
-        lappend wide $centroid
+      if {[lindex $box 4] > 32} {
+        lappend wide $box
       } else {
-        lappend votes $centroid
+        lappend boxes $box
       }
     }
-    if {[llength $votes] == 0} {
-      set votes $wide
+    if {[llength $boxes] == 0} {
+      if {$round < $rounds - 1 || [$inst getPlacementStatus] ne "NONE"} {
+        continue
+      }
+      set boxes $wide
     }
-    if {[llength $votes] == 0} {
+    if {[llength $boxes] == 0} {
       continue
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap vote $votes {lindex $vote 0}]] / [llength $votes]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap vote $votes {lindex $vote 1}]] / [llength $votes]}]
+    set x [median [concat {*}[lmap box $boxes {lrange $box 0 1}]]]
+    set y [median [concat {*}[lmap box $boxes {lrange $box 2 3}]]]
     if {[dict exists $leaf_drivers [$inst getName]]} {
       lassign [nearest_leaf [dict get $leaf_drivers [$inst getName]] $x $y] leaf leaf_x leaf_y distance
       if {$distance > $sink_reach} {
@@ -335,7 +353,11 @@ set first_pass [lmap inst $new_insts {displacement_of $inst $targets}]
 # register slave are mostly under 14 sites, narrower than a scan flop, so
 # with every cell locked most new cells ended hundreds of microns away and
 # their registers as far from any leaf of their clock. A reach of 0 skips
-# this pass.
+# this pass. The box is 30 by 16.4 um (six rows each way): at 12 by 8.2 um
+# the count's registers still lay 550 um apart along the channel, at 30 by
+# 16.4 um 230 um apart with 368 cells of the base moved (0.38 %), and at 50
+# by 24.6 um 160 um apart with 659 moved, over the goal of 0.5 % (trial edits
+# on the kit-updated database of release 1.0).
 proc is_held {inst} {
   if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential]} {
     return 1
@@ -351,8 +373,8 @@ proc is_held {inst} {
 
 set legal_reach        [setting_from_env FECO_LEGAL_REACH 20.0]
 set legal_displacement {40 20}
-set box_x              [dbu 12.0]
-set box_y              [dbu 8.2]
+set box_x              [dbu 30.0]
+set box_y              [dbu 16.4]
 set far {}
 if {$legal_reach > 0} {
   foreach inst $new_insts displacement $first_pass {
@@ -489,23 +511,28 @@ proc falling_edge {inst} {
   error "clock of [$inst getName] traces to no port"
 }
 
-# The chain file must describe the database: every flop's scan input comes,
-# without inversion, from the flop or scan port before it
-set chains [read_chains $feco_chains]
-foreach chain $chains {
-  lassign $chain index clock scan_in scan_out order
-  set previous $scan_in
-  foreach name $order {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "$feco_chains: chain $index lists $name, which the database lacks"
+# A chain list must describe the database: every flop's scan input comes,
+# without inversion, from the flop or scan port before it. Checked on the
+# chain file before the edit and on the chains after it.
+proc verify_chains {chains label} {
+  set block [block]
+  foreach chain $chains {
+    lassign $chain index clock scan_in scan_out order
+    set previous $scan_in
+    foreach name $order {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "$label: chain $index lists $name, which the database lacks"
+      }
+      if {[scan_source [$inst findITerm SCD]] ne [list $previous 0]} {
+        error "$label: chain $index does not reach $name from $previous in the database"
+      }
+      set previous $name
     }
-    if {[scan_source [$inst findITerm SCD]] ne [list $previous 0]} {
-      error "$feco_chains: chain $index does not reach $name from $previous in the database"
-    }
-    set previous $name
   }
 }
+set chains [read_chains $feco_chains]
+verify_chains $chains $feco_chains
 
 # Scan enable nets with their loads and drivers, for the nearest leaf
 set enable_nets [dict create]
@@ -657,6 +684,7 @@ foreach record [dict get $plan registers] {
     [lindex $order [expr {$position - 1}]] [microns $added] [lindex $enable 0]]
 }
 global_connect
+verify_chains $chains "chains after the edit"
 write_chains [file join $feco_dir scan_chains.txt] $chains
 
 # -----------------------------------------------------------------------------

@@ -81,6 +81,39 @@ extract_corners [file join $eco_dir route_edit]
 report_misses $route_report "After the edit, routed"
 
 # -----------------------------------------------------------------------------
+#  Slew and load repair of the edit
+# -----------------------------------------------------------------------------
+
+# The timing repair on the routed design sizes and buffers for slack, not
+# for slew or load: after it, 986 pins of the new cells' nets stayed over
+# the slew limit (run 84). A design repair round buffers the long nets
+# first: the new read multiplexer drives the output ports' buffers at the
+# die's south edge, and the scan path of a new flop can cross the core.
+# Scan enable and scan mode are free, as sign-off reads the limits.
+set test_ports [get_ports [list $scan_enable_port $scan_mode_port]]
+unset_case_analysis $test_ports
+set_max_transition $eco_slew_limit [current_design]
+set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] \
+  -filter "direction == output"]
+set_max_capacitance $eco_read_pin_load $sram_outputs
+hook_begin_edits
+repair_design
+set edits [hook_route_edits [format $rc_rules_file max]]
+set_case_analysis 0 $test_ports
+set channel [open $route_report a]
+puts $channel "\nRouting of the design repair: $edits"
+close $channel
+if {[dict get $edits violations] > 0} {
+  detailed_route -droute_time_limit 600
+  set left [count_rule_violations [file join $eco_dir route_design_check.rpt]]
+  set channel [open $route_report a]
+  puts $channel "Violations after the further detailed route: $left"
+  close $channel
+}
+extract_corners [file join $eco_dir route_design]
+report_misses $route_report "After the slew and load repair, routed"
+
+# -----------------------------------------------------------------------------
 #  Repair
 # -----------------------------------------------------------------------------
 
@@ -90,10 +123,6 @@ report_misses $route_report "After the edit, routed"
 # At the kit-update ECO's price of 20 the first routed edit kept 170 setup
 # and 977 slew misses on the new cells' nets.
 unset_case_analysis [get_ports $scan_enable_port]
-set_max_transition $eco_slew_limit [current_design]
-set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] \
-  -filter "direction == output"]
-set_max_capacitance $eco_read_pin_load $sram_outputs
 hook_area_price $feco_area_price
 hook_repair_routed $eco_setup_margin $hold_margin [format $rc_rules_file max]
 set_case_analysis 0 [get_ports $scan_enable_port]
