@@ -73,7 +73,7 @@ export LAYOUT_SDC     := $(abspath constraints/fsync_func.sdc)
 # -----------------------------------------------------------------------------
 
 .PHONY: feco-src feco-synth feco-bench feco-xcheck feco-signoff-quick feco-plan feco-plan-check feco-edit feco
-.PHONY: feco-equiv-edit feco-check-edit feco-equiv feco-check-routed feco-check feco-scan-sim feco-handoff
+.PHONY: feco-equiv-edit feco-check-edit feco-equiv feco-check-routed feco-check feco-scan-sim feco-handoff clock-summary
 .PHONY: help model views synth floorplan place route gds picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim equiv handoff check-routed signoff-routed signoff ci clean eco check-eco check-eco-faults signoff-eco eco-handoff
 
 help:
@@ -110,6 +110,7 @@ help:
 	@echo "make feco             functional ECO: edit, routing and repair, report, GDS"
 	@echo "make feco-equiv       equivalence of the ECO netlist with version 2's RTL"
 	@echo "make feco-handoff     hand-off views of the functional ECO database"
+	@echo "make clock-summary    insertion delay of each clock at its sinks, three levels, three corners"
 	@echo "make ci               the CI sequence, timed step by step"
 
 # -----------------------------------------------------------------------------
@@ -438,6 +439,33 @@ $(FECO_HANDOFF)/$(TOP).gds: $(FECO_FINAL).gds
 
 feco-handoff: $(FECO_HANDOFF)/$(TOP).lef $(HANDOFF_CORNERS:%=$(FECO_HANDOFF)/$(TOP).%.lib) $(FECO_HANDOFF)/$(TOP).gds
 	@ls -l $(FECO_HANDOFF)
+
+# Clock summary of each level's final layout: insertion delay at the sinks,
+# least, most and skew, by clock, at the slow, typical and fast corners, one
+# corner a session (flow/clock_summary.tcl), with each level's extraction
+# rules; scripts/clock_table.py puts the reports into one table
+CLOCKS_DIR    := build/clocks
+CLOCK_CORNERS := slow typical fast
+CLOCK_LEVELS  := fsync fsync_eco fsync_feco
+
+clock_run = mkdir -p $(CLOCKS_DIR) && LAYOUT_DIR=$(abspath $(2)) RULES_DIR=$(3) CLOCK_CORNER=$(4) \
+  CLOCK_REPORT=$(abspath $(CLOCKS_DIR))/$(1).$(4).rpt $(LAYOUT_RUN) -log $(CLOCKS_DIR)/$(1).$(4).log \
+  flow/clock_summary.tcl > /dev/null || { tail -20 $(CLOCKS_DIR)/$(1).$(4).log; exit 1; }
+
+$(CLOCKS_DIR)/fsync.%.rpt: $(FINISHED) flow/clock_summary.tcl $(VIEWS_COMMON)
+	$(call clock_run,fsync,$(PHYSICAL_DIR),,$*)
+
+$(CLOCKS_DIR)/fsync_eco.%.rpt: $(ECO_DIR)/report.rpt flow/clock_summary.tcl $(VIEWS_COMMON)
+	$(call clock_run,fsync_eco,$(ECO_DIR),$(abspath $(ECO_DIR))/rules,$*)
+
+$(CLOCKS_DIR)/fsync_feco.%.rpt: $(FECO_DIR)/report.rpt flow/clock_summary.tcl $(VIEWS_COMMON)
+	$(call clock_run,fsync_feco,$(FECO_DIR),$(abspath $(FECO_DIR))/rules,$*)
+
+CLOCK_REPORTS = $(foreach level,$(1),$(CLOCK_CORNERS:%=$(CLOCKS_DIR)/$(level).%.rpt))
+
+clock-summary: $(call CLOCK_REPORTS,$(CLOCK_LEVELS)) scripts/clock_table.py
+	python3 scripts/clock_table.py $(call CLOCK_REPORTS,$(CLOCK_LEVELS)) > $(CLOCKS_DIR)/summary.rpt
+	@cat $(CLOCKS_DIR)/summary.rpt
 
 feco-scan-sim: $(FECO_FINAL).v
 	tools/scan_sim.sh $(CHECKS_DIR)/feco_scan $(FECO_FINAL).v $(FECO_DIR)/scan_chains.txt
