@@ -350,6 +350,9 @@ feco-signoff-quick: $(FECO_PATCHED) $(FECO_RULES)
 FECO_PLAN   := $(FECO_DIR)/plan.json
 FECO_EDIT   := $(FECO_DIR)/1_edit
 FECO_FINAL  := $(FECO_DIR)/final
+FECO_ROUTED := $(FECO_DIR)/routed
+FECO_PARASITICS  := build/signoff/fsync_feco_parasitics
+FECO_SIGNOFF_SPEF := $(FECO_PARASITICS)/parasitics/ss_100C_1v60.spef
 FECO_CHAINS := $(PHYSICAL_DIR)/scan_chains.txt
 FECO_COMMON := eco/feco_edit.tcl eco/feco_common.tcl $(ECO_COMMON) $(FECO_RULES)
 
@@ -382,12 +385,24 @@ $(FECO_EDIT).odb $(FECO_EDIT).def $(FECO_EDIT).v &: $(FECO_PLAN) $(ECO_FINAL).od
 feco-edit: $(FECO_EDIT).odb
 
 # The same edit in a session that the router follows, routed and repaired
-# under the kit update's rules: the database of level fsync_feco
-$(FECO_FINAL).odb $(FECO_FINAL).def $(FECO_FINAL).v $(FECO_DIR)/scan_chains.txt &: $(FECO_PLAN) $(ECO_FINAL).odb eco/feco_route.tcl $(FECO_COMMON)
+# under the kit update's rules
+$(FECO_ROUTED).odb $(FECO_ROUTED).def $(FECO_ROUTED).v $(FECO_DIR)/scan_chains.txt &: $(FECO_PLAN) $(ECO_FINAL).odb eco/feco_route.tcl $(FECO_COMMON)
 	$(feco_env) ECO_DIR=$(abspath $(FECO_DIR)) LAYOUT_DIR=$(abspath $(ECO_DIR)) \
 	  $(LAYOUT_RUN) -log $(FECO_DIR)/route.log eco/feco_route.tcl > /dev/null \
 	  || { tail -30 $(FECO_DIR)/route.log; exit 1; }
 	cat $(FECO_DIR)/route.rpt
+
+# Sign-off's own parasitics of the routed stage, one SPEF a corner, in a
+# folder of their own
+$(FECO_SIGNOFF_SPEF): $(FECO_ROUTED).def $(FECO_RULES) $(FECO_PATCHED)
+	signoff run $(FECO_TOML) --only parasitics -D layout=$(FECO_ROUTED) --out $(FECO_PARASITICS)
+
+# The last repair round reads them: the database of level fsync_feco
+$(FECO_FINAL).odb $(FECO_FINAL).def $(FECO_FINAL).v &: $(FECO_ROUTED).odb $(FECO_SIGNOFF_SPEF) eco/feco_signoff_round.tcl $(ECO_COMMON)
+	ECO_DIR=$(abspath $(FECO_DIR)) FECO_SIGNOFF_PARASITICS=$(abspath $(FECO_PARASITICS))/parasitics \
+	  $(LAYOUT_RUN) -log $(FECO_DIR)/round.log eco/feco_signoff_round.tcl > /dev/null \
+	  || { tail -30 $(FECO_DIR)/round.log; exit 1; }
+	cat $(FECO_DIR)/round.rpt
 
 $(FECO_DIR)/report.rpt: $(FECO_FINAL).odb eco/report.tcl $(ECO_COMMON) $(FECO_RULES)
 	ECO_DIR=$(abspath $(FECO_DIR)) $(LAYOUT_RUN) -log $(FECO_DIR)/report.log eco/report.tcl > /dev/null \
@@ -399,7 +414,7 @@ $(FECO_FINAL).gds: $(FECO_FINAL).def scripts/merge_gds.py
 	tail -1 $(FECO_DIR)/merge_gds.log
 
 feco: $(FECO_FINAL).gds $(FECO_DIR)/report.rpt
-	@cat $(FECO_DIR)/1_edit.rpt $(FECO_DIR)/route.rpt $(FECO_DIR)/report.rpt 2> /dev/null | head -120
+	@cat $(FECO_DIR)/1_edit.rpt $(FECO_DIR)/route.rpt $(FECO_DIR)/round.rpt $(FECO_DIR)/report.rpt 2> /dev/null | head -160
 
 # Own checks of level fsync_feco: equivalence of the edit and of the routed
 # netlist with version 2's RTL, floorplan and scan checks, banned cells and

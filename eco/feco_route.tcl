@@ -134,7 +134,8 @@ check_placement -verbose
 set antennas [check_antennas -report_file [file join $eco_dir route_antenna.rpt]]
 set violations [count_rule_violations [file join $eco_dir route_check.rpt]]
 
-set routed [file join $eco_dir $final_name]
+# The routed stage; eco/feco_signoff_round.tcl makes the final one from it
+set routed [file join $eco_dir routed]
 write_db $routed.odb
 write_def $routed.def
 write_verilog $routed.v

@@ -9,10 +9,16 @@ include = ["signoff/fsync_feco.limits.toml", "signoff/fsync_common.toml"]
 # to a copy in build/feco/src by make
 design = "design_feco.json"
 
+# The layout's stage, without its suffix: the final stage by default, and
+# the routed one for the parasitics that the last repair round reads
+# (-D layout=build/feco/routed)
+[vars]
+layout = "build/feco/final"
+
 [files]
 synth = "build/feco/synth/fsync.v"
-def   = "build/feco/final.def"
-gds   = "build/feco/final.gds"
+def   = "$layout.def"
+gds   = "$layout.gds"
 
 # -----------------------------------------------------------------------------
 # Frozen database
