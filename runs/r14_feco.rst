@@ -93,3 +93,25 @@ are open (signoff/pending lists feco-scan-sim). No sign-off run of
 level fsync_feco was made, so its figures, goals and hand-off views are not
 known, and the last repair round on sign-off's own parasitics is not
 written.
+
+4 Correction
+============
+
+Two statements of this record about run 84 were wrong, as a later reading
+of its logs showed:
+
+* The scan shift simulation of run 84 failed on all eight chains, not on
+  chain 7 alone: chains 0 to 6 shifted 126 to 156 of their 272 or 273
+  compared bits wrong, chain 7 1,147 of 2,348.
+* The floorplan and scan check of the routed ECO (make feco-check-routed)
+  failed on the scan chains too, not on channel density alone: for each of
+  the eight chains, "the tail does not reach scan_out[N] through an AND
+  with scan_mode".
+
+The cause of both is the plan of run 84. Once scan_mode was a free input,
+the plan compared the scan outputs with version 2's netlist, in which the
+RTL ties them low, found the eight outputs changed and rewired their port
+buffers to a constant, so that no chain reached its scan output. The
+equivalence check did not see it, since it takes the scan outputs off both
+sides. The plan now leaves the scan outputs as the database has them, and
+its check fails on run 84's plan (runs/r16_feco.rst).
