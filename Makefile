@@ -354,7 +354,7 @@ FECO_ROUTED := $(FECO_DIR)/routed
 FECO_PARASITICS  := build/signoff/fsync_feco_parasitics
 FECO_SIGNOFF_SPEF := $(FECO_PARASITICS)/parasitics/ss_100C_1v60.spef
 FECO_CHAINS := $(PHYSICAL_DIR)/scan_chains.txt
-FECO_COMMON := eco/feco_edit.tcl eco/feco_common.tcl $(ECO_COMMON) $(FECO_RULES)
+FECO_COMMON := eco/feco_edit.tcl eco/feco_common.tcl eco/feco_stage.tcl $(ECO_COMMON) $(FECO_RULES)
 
 $(FECO_PLAN): $(ECO_FINAL).v $(ECO_FINAL).def $(FECO_NETLIST) scripts/feco_plan.py $(SRAM_LIBERTY)
 	mkdir -p $(FECO_DIR)
@@ -398,7 +398,7 @@ $(FECO_SIGNOFF_SPEF): $(FECO_ROUTED).def $(FECO_RULES) $(FECO_PATCHED)
 	signoff run $(FECO_TOML) --only parasitics -D layout=$(FECO_ROUTED) --out $(FECO_PARASITICS)
 
 # The last repair round reads them: the database of level fsync_feco
-$(FECO_FINAL).odb $(FECO_FINAL).def $(FECO_FINAL).v &: $(FECO_ROUTED).odb $(FECO_SIGNOFF_SPEF) eco/feco_signoff_round.tcl $(ECO_COMMON)
+$(FECO_FINAL).odb $(FECO_FINAL).def $(FECO_FINAL).v &: $(FECO_ROUTED).odb $(FECO_SIGNOFF_SPEF) eco/feco_signoff_round.tcl eco/feco_stage.tcl $(ECO_COMMON)
 	ECO_DIR=$(abspath $(FECO_DIR)) FECO_SIGNOFF_PARASITICS=$(abspath $(FECO_PARASITICS))/parasitics \
 	  $(LAYOUT_RUN) -log $(FECO_DIR)/round.log eco/feco_signoff_round.tcl > /dev/null \
 	  || { tail -30 $(FECO_DIR)/round.log; exit 1; }

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] feco_stage.tcl]
 
 # The kit-updated database is the stage "final" of LAYOUT_DIR
 open_routed_stage $final_name
@@ -92,10 +93,7 @@ report_misses $route_report "After the edit, routed"
 # Scan enable and scan mode are free, as sign-off reads the limits.
 set test_ports [get_ports [list $scan_enable_port $scan_mode_port]]
 unset_case_analysis $test_ports
-set_max_transition $eco_slew_limit [current_design]
-set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] \
-  -filter "direction == output"]
-set_max_capacitance $eco_read_pin_load $sram_outputs
+set_repair_limits
 hook_begin_edits
 repair_design
 set edits [hook_route_edits [format $rc_rules_file max]]
@@ -127,25 +125,5 @@ hook_area_price $feco_area_price
 hook_repair_routed $eco_setup_margin $hold_margin [format $rc_rules_file max]
 set_case_analysis 0 [get_ports $scan_enable_port]
 
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-set antennas [check_antennas -report_file [file join $eco_dir route_antenna.rpt]]
-set violations [count_rule_violations [file join $eco_dir route_check.rpt]]
-
 # The routed stage; eco/feco_signoff_round.tcl makes the final one from it
-set routed [file join $eco_dir routed]
-write_db $routed.odb
-write_def $routed.def
-write_verilog $routed.v
-
-extract_corners [file join $eco_dir route_after]
-report_misses $route_report "After the repair"
-set channel [open $route_report a]
-puts $channel "\nrouter violations   $violations"
-puts $channel "antenna violations  $antennas"
-close $channel
-if {$violations > 0 || $antennas > 0} {
-  error "the routed edit leaves $violations rule violations and $antennas antenna violations"
-}
+close_feco_stage routed route $route_report "After the repair"

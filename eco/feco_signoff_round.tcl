@@ -11,6 +11,7 @@
 # their nets routed as an edit, and the result is the level's final stage.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] feco_stage.tcl]
 
 set results_dir $eco_dir
 open_routed_stage routed
@@ -43,10 +44,7 @@ set round_area_price   1.2
 
 remove_fillers
 unset_case_analysis [get_ports $scan_enable_port]
-set_max_transition $eco_slew_limit [current_design]
-set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] \
-  -filter "direction == output"]
-set_max_capacitance $eco_read_pin_load $sram_outputs
+set_repair_limits
 hook_area_price $round_area_price
 hook_begin_edits
 repair_design
@@ -61,24 +59,4 @@ if {[dict get $edits violations] > 0} {
   detailed_route -droute_time_limit 600
 }
 
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-set antennas [check_antennas -report_file [file join $eco_dir round_antenna.rpt]]
-set violations [count_rule_violations [file join $eco_dir round_check.rpt]]
-
-set final [file join $eco_dir $final_name]
-write_db $final.odb
-write_def $final.def
-write_verilog $final.v
-
-extract_corners [file join $eco_dir round_after]
-report_misses $round_report "After the round, the flow's extraction"
-set channel [open $round_report a]
-puts $channel "\nrouter violations   $violations"
-puts $channel "antenna violations  $antennas"
-close $channel
-if {$violations > 0 || $antennas > 0} {
-  error "the round leaves $violations rule violations and $antennas antenna violations"
-}
+close_feco_stage $final_name round $round_report "After the round, the flow's extraction"
