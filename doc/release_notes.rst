@@ -2,8 +2,8 @@
  Trondheim-FSYNC release notes
 =====================================
 
-Release 1.0.1 (in preparation)
-==============================
+Release 1.0.1
+=============
 
 Release 1.0.1 is release 1.0's design with a ``make signoff`` that fits a
 machine of 48 GiB with no swap. A whole run of the sign-off command does
@@ -12,10 +12,25 @@ check's readings of the flat RTL (40.4 GiB with the rtl check alone), so
 ``make signoff`` runs each level's checks in three parts: the rtl check
 alone, the mutants alone, and every other check, each in a session of its
 own that ends whatever the run leaves behind (Trondheim-FSYNC run record
-r13). On the release layout of level fsync the parts gave the release
-run's result for every check. The target has not yet run from a clean
-checkout, so release 1.0.1 is not made; the open item is the row
-signoff-memory of signoff/pending.
+r13). ``make signoff SIGNOFF_LEVELS=fsync_eco`` builds and signs off
+release 1.0's two levels alone.
+
+That target ran once on a clean checkout of commit 1350cdb (runs 85 and 86
+of the run table, run record r15). It took 207 minutes, no sign-off part
+took more than 40.4 GiB, and each level's three parts gave the verdicts
+of release 1.0's whole runs, with every recorded figure unchanged:
+
+    fsync:     rtl PASS; mutants OPEN (25 of 30, 18 of 20, as listed);
+               27 more passed; not applicable: frozen, rebuilt, levels,
+               faults, record
+
+    fsync_eco: rtl PASS; mutants OPEN (as fsync); 28 more passed; not
+               applicable: rebuilt, levels, faults, record
+
+Neither level is signed off. Still open: the whole sign-off run, which
+does not fit the machine (row signoff-memory of signoff/pending, a
+'tool:' row), the mutants at both levels, and the routed floorplan
+check's channel density, as in release 1.0.
 
 Release 1.0
 ===========

@@ -435,9 +435,29 @@ The table lists the runs that decided something, failed ones included.
      - 0
    * - 84
      - a82e1a7
-     - scan_mode free in the plan: chain 5 passes, chain 7 wrong; 857 slew misses (r14)
+     - scan_mode free in the plan: the plan rewired all eight scan outputs to a constant, so every chain failed the scan simulation (r14, section 4); 857 slew misses
      - -18.595 (flow)
      - 0.323 / 0.109
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+   * - 85
+     - 1350cdb
+     - make signoff of release 1.0.1 on a clean checkout, level fsync in three parts: rtl PASS, mutants open as listed, 27 more passed (r15)
+     - +0.190 (sign-off)
+     - 0.319 / 0.090 (sign-off)
+     - n/a
+     - 0
+     - 63.6 %
+     - n/a
+     - 0
+   * - 86
+     - 1350cdb
+     - the same target, level fsync_eco in three parts: rtl PASS, mutants open as listed, 28 more passed; 207 minutes in all, 40.4 GiB at most (r15)
+     - +0.088 (sign-off)
+     - 0.321 / 0.085 (sign-off)
      - n/a
      - 0
      - n/a
@@ -481,5 +501,7 @@ The records below give the report lines, the cause and the decision.
  r12_signoff.txt            Excerpt of make signoff on a clean checkout of fe49eb5 (runs 74 and 75)
  r13_memory.rst             Memory of the sign-off runs, and make signoff in three parts (runs 76 to 80)
  r14_feco.rst               First functional ECO of version 2 (runs 81 to 84)
+ r15_release101.rst         make signoff of release 1.0.1 on a clean checkout (runs 85, 86)
+ r15_signoff.txt            Excerpt of that make signoff on a clean checkout of 1350cdb (runs 85 and 86)
  signoff.csv                Figures of the whole sign-off runs on run 74 (fsync) and run 75 (fsync_eco), written by the sign-off command
 =========================  ===================================================
