@@ -628,6 +628,7 @@ signoff: $(FINAL_GDS) handoff
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	( $(call level_signoff,fsync_feco) ) || failed="$$failed signoff-feco";) \
+	$(MAKE) --no-print-directory clock-summary CLOCK_LEVELS="fsync $(SIGNOFF_LEVELS)" || failed="$$failed clock-summary"; \
 	echo "make signoff: $$((SECONDS / 60)) minutes after the GDS and hand-off views, memory in $(MEMORY_DIR):"; \
 	grep -h -A1 'run_session: signoff' $(MEMORY_DIR)/*.txt 2> /dev/null | grep -v '^--'; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

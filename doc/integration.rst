@@ -54,6 +54,30 @@ run at 25 MHz. The chip's clock tree must deliver clk to the block's clk pin
 and to the decoder with a skew that the decoder budget of section 5
 includes.
 
+The block's own trees start at its clk and hclk pins, and the chip's tree
+sees each pin as one sink. To balance the block's registers against the
+chip's own flops, the chip's tree takes the block's insertion delay below,
+from the clock pin to the registers, as the latency of that sink. The
+figures are the least and most insertion at the registers and SRAM clock
+pins of the handed-off ECO database (level fsync_eco), from make
+clock-summary (commit 601fab3) on the layout of run 86 (release 1.0.1,
+commit 1350cdb), with the kit update's extraction rules at each corner;
+the decoder registers' early branch is apart (section 5).
+
+=======  ========================  ==========  ==========  ==========
+Clock    Sinks                     ss (ns)     tt (ns)     ff (ns)
+=======  ========================  ==========  ==========  ==========
+clk      16,981 registers and 30   5.07-5.81   2.78-3.19   1.82-2.08
+         SRAM clock pins
+clk      27 decoder registers      1.58        0.90        0.60
+hclk     332 registers             2.28-2.39   1.24-1.35   0.82-0.91
+=======  ========================  ==========  ==========  ==========
+
+The frozen database (level fsync) has 4.92 to 5.59 ns on clk, 1.30 ns on
+the decoder branch and 2.21 to 2.30 ns on hclk at ss. The report,
+build/clocks/summary.rpt, also gives the skew and the tree's buffers by
+master.
+
 4 Resets
 ========
 

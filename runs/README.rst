@@ -503,5 +503,6 @@ The records below give the report lines, the cause and the decision.
  r14_feco.rst               First functional ECO of version 2 (runs 81 to 84)
  r15_release101.rst         make signoff of release 1.0.1 on a clean checkout (runs 85, 86)
  r15_signoff.txt            Excerpt of that make signoff on a clean checkout of 1350cdb (runs 85 and 86)
+ r15_clocks.txt             Clock summary of the layouts of runs 85 and 86 (make clock-summary at commit 601fab3)
  signoff.csv                Figures of the whole sign-off runs on run 74 (fsync) and run 75 (fsync_eco), written by the sign-off command
 =========================  ===================================================
