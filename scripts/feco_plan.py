@@ -47,6 +47,7 @@ PATCH_GATES = {
     "o21a": ("sky130_fd_sc_hd__o21a_1", ["A1", "A2", "B1"]),
 }
 PLAIN_BUFFER = re.compile(r"^sky130_fd_sc_hd__(clk)?buf_\d+$")
+PLAIN_INVERTER = re.compile(r"^sky130_fd_sc_hd__(clk)?inv_\d+$")
 INVERTER_MASTER = "sky130_fd_sc_hd__inv_2"
 TIE_MASTER = "sky130_fd_sc_hd__conb_1"
 NAME_PREFIX = "feco"
@@ -1449,6 +1450,32 @@ def compare_endpoints(old, new, old_signatures, new_signatures):
     return changed, added
 
 
+# Head of the repeater chain that ends in a port buffer: the buffer or
+# inverter farthest up the chain behind which the chain keeps the polarity.
+# A changed output is rewired there, where its value is formed, so that its
+# new logic sits beside its inputs and the chain carries the result to the
+# pin: the read data of the register slave runs 1.2 mm down to the south
+# edge, and rewired at the port buffers, each new read bit crossed the core
+# twice.
+def repeater_head(netlist, inst):
+    head, current, inverted = inst, inst, False
+    while True:
+        net = netlist.pins_of[current].get("A")
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "PORT":
+            return head
+        master = netlist.master(driver[0])
+        if not (PLAIN_BUFFER.match(master) or PLAIN_INVERTER.match(master)):
+            return head
+        loads = [load for load in netlist.loads[net] if load[0] == "PORT" or netlist.kind(load[0]) != "physical"]
+        if len(loads) != 1:
+            return head
+        current = driver[0]
+        inverted ^= PLAIN_INVERTER.match(master) is not None
+        if not inverted:
+            head = current
+
+
 # Pins of the database to rewire, each with the net of the new netlist whose
 # function it must take
 def endpoint_rewiring(old, new, changed, old_signatures, new_signatures):
@@ -1477,7 +1504,7 @@ def endpoint_rewiring(old, new, changed, old_signatures, new_signatures):
             driver = old.driver.get(rest)
             if driver is None or driver[0] == "PORT" or not PLAIN_BUFFER.match(old.master(driver[0])):
                 raise PlanError(f"output {rest} has no port buffer in the database")
-            rewiring.append((driver[0], "A", rest))
+            rewiring.append((repeater_head(old, driver[0]), "A", rest))
         else:
             name, pin = rest.rsplit("/", 1)
             if re.search(r"\[\d+\]$", pin):
