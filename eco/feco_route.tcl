@@ -87,10 +87,33 @@ report_misses $route_report "After the edit, routed"
 
 # The timing repair on the routed design sizes and buffers for slack, not
 # for slew or load: after it, 986 pins of the new cells' nets stayed over
-# the slew limit (run 84). A design repair round buffers the long nets
-# first: the new read multiplexer drives the output ports' buffers at the
-# die's south edge, and the scan path of a new flop can cross the core.
+# the slew limit (run 84). A design repair round buffers them first, on the
+# nets of the new cells alone. Every other net and cell is held, since on
+# the whole design the repair's own wire estimate took 566 nets for long,
+# and its 771 buffers crowded a column gap to 425 % of its tracks.
 # Scan enable and scan mode are free, as sign-off reads the limits.
+set edit_nets [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set edit_nets [$net getName] 1
+    }
+  }
+}
+set held {}
+foreach net [[block] getNets] {
+  if {![dict exists $edit_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+foreach inst [[block] getInsts] {
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 set test_ports [get_ports [list $scan_enable_port $scan_mode_port]]
 unset_case_analysis $test_ports
 set_repair_limits
@@ -98,6 +121,12 @@ hook_begin_edits
 repair_design
 set edits [hook_route_edits [format $rc_rules_file max]]
 set_case_analysis 0 $test_ports
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set channel [open $route_report a]
+puts $channel "\nDesign repair on the [dict size $edit_nets] nets of the new cells"
+close $channel
 set channel [open $route_report a]
 puts $channel "\nRouting of the design repair: $edits"
 close $channel
