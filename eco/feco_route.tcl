@@ -82,65 +82,6 @@ extract_corners [file join $eco_dir route_edit]
 report_misses $route_report "After the edit, routed"
 
 # -----------------------------------------------------------------------------
-#  Slew and load repair of the edit
-# -----------------------------------------------------------------------------
-
-# The timing repair on the routed design sizes and buffers for slack, not
-# for slew or load: after it, 986 pins of the new cells' nets stayed over
-# the slew limit (run 84). A design repair round buffers them first, on the
-# nets of the new cells alone. Every other net and cell is held, since on
-# the whole design the repair's own wire estimate took 566 nets for long,
-# and its 771 buffers crowded a column gap to 425 % of its tracks.
-# Scan enable and scan mode are free, as sign-off reads the limits.
-set edit_nets [dict create]
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-      dict set edit_nets [$net getName] 1
-    }
-  }
-}
-set held {}
-foreach net [[block] getNets] {
-  if {![dict exists $edit_nets [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-foreach inst [[block] getInsts] {
-  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-set test_ports [get_ports [list $scan_enable_port $scan_mode_port]]
-unset_case_analysis $test_ports
-set_repair_limits
-hook_begin_edits
-repair_design
-set edits [hook_route_edits [format $rc_rules_file max]]
-set_case_analysis 0 $test_ports
-foreach object $held {
-  $object setDoNotTouch 0
-}
-set channel [open $route_report a]
-puts $channel "\nDesign repair on the [dict size $edit_nets] nets of the new cells"
-close $channel
-set channel [open $route_report a]
-puts $channel "\nRouting of the design repair: $edits"
-close $channel
-if {[dict get $edits violations] > 0} {
-  detailed_route -droute_time_limit 600
-  set left [count_rule_violations [file join $eco_dir route_design_check.rpt]]
-  set channel [open $route_report a]
-  puts $channel "Violations after the further detailed route: $left"
-  close $channel
-}
-extract_corners [file join $eco_dir route_design]
-report_misses $route_report "After the slew and load repair, routed"
-
-# -----------------------------------------------------------------------------
 #  Repair
 # -----------------------------------------------------------------------------
 
@@ -150,6 +91,7 @@ report_misses $route_report "After the slew and load repair, routed"
 # At the kit-update ECO's price of 20 the first routed edit kept 170 setup
 # and 977 slew misses on the new cells' nets.
 unset_case_analysis [get_ports $scan_enable_port]
+set_repair_limits
 hook_area_price $feco_area_price
 hook_repair_routed $eco_setup_margin $hold_margin [format $rc_rules_file max]
 set_case_analysis 0 [get_ports $scan_enable_port]

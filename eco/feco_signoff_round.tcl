@@ -9,6 +9,9 @@
 # 11 to 22 % lighter than sign-off's, so a repair on its own parasitics
 # stops short of what sign-off measures. The changed cells are placed and
 # their nets routed as an edit, and the result is the level's final stage.
+# Setup and hold alone are repaired: a design repair round here takes the
+# whole design, whose long nets its own wire estimate overstates (see the
+# route stage).
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] feco_stage.tcl]
@@ -37,7 +40,9 @@ report_misses $round_report "Routed database, sign-off's parasitics"
 write_timing_report [file join $eco_dir round_before_timing.rpt]
 
 # Setup margin on sign-off's own parasitics: the ECO's 0.3 ns stood for the
-# flow's light extraction, which this round no longer reads
+# flow's light extraction, which this round no longer reads. Hold is
+# repaired only where it misses: with the ECO's hold margin of 0.1 ns the
+# first round padded 1,392 ends that met hold at every corner.
 set round_setup_margin 0.05
 # The layout tool's own area price, as in the route stage
 set round_area_price   1.2
@@ -47,9 +52,8 @@ unset_case_analysis [get_ports $scan_enable_port]
 set_repair_limits
 hook_area_price $round_area_price
 hook_begin_edits
-repair_design
 repair_timing -setup -setup_margin $round_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 0 -hold_missed_only
 set edits [hook_route_edits [format $rc_rules_file max]]
 set_case_analysis 0 [get_ports $scan_enable_port]
 set channel [open $round_report a]
