@@ -463,6 +463,76 @@ The table lists the runs that decided something, failed ones included.
      - n/a
      - n/a
      - 0
+   * - 87
+     - 601fab3
+     - functional ECO: scan outputs kept, median targets, design repair round on the whole design; stopped in detailed routing at 40,000 violations (r16)
+     - -18.394 (flow, edit)
+     - 0.281 / 0.071
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+   * - 88
+     - 20f76b6
+     - read data rewired at the head of its repeater chain, design repair on the new cells' nets; stopped at 454 % overflow in a column gap (r16)
+     - -10.747 (flow, edit)
+     - 0.283 / 0.069
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+   * - 89
+     - 20f76b6 (trial)
+     - the same, other cells held by set_dont_touch; stopped in detailed routing at 26,869 violations (r16)
+     - -10.747 (flow, edit)
+     - 0.283 / 0.069
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+   * - 90
+     - a5ac266 (trial)
+     - no design repair; routed +0.303 by the flow, -0.039 on sign-off's SPEF; last round with 0.1 ns hold margin added 1,392 hold cells; 0.59 % of cells moved (r16)
+     - -0.378 / -0.905 (flow, final)
+     - 0.394 / 0.156
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+   * - 91
+     - a5ac266
+     - last round repairs hold only where it misses: 1 setup miss, 517 slew misses (r16)
+     - -0.039 / -0.039 (flow, final)
+     - 0.328 / 0.106
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+   * - 92
+     - a5ac266 (trial)
+     - at most 0.3 % of cells freed in the legalization: 0.22 % moved, count logic spread again; stopped in the last round (r16)
+     - -17.248 / -135.462 (flow, routed)
+     - 0.356 / 0.116
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+   * - 93
+     - a5ac266
+     - run 91 again from the edit on, equal to it; scan shift simulation passes through all 8 chains, equivalence proved (r16)
+     - -0.039 / -0.039 (flow, final)
+     - 0.328 / 0.106
+     - n/a
+     - 0
+     - 64.3 %
+     - n/a
+     - 0
 
 Utilization follows the specification's definition (cells and taps over the
 core outside the macros and their halos; fill left out after routing). Run 4
@@ -504,5 +574,7 @@ The records below give the report lines, the cause and the decision.
  r15_release101.rst         make signoff of release 1.0.1 on a clean checkout (runs 85, 86)
  r15_signoff.txt            Excerpt of that make signoff on a clean checkout of 1350cdb (runs 85 and 86)
  r15_clocks.txt             Clock summary of the layouts of runs 85 and 86 (make clock-summary at commit 601fab3)
+ r16_feco.rst               Functional ECO: scan outputs, placement, read data, repair rounds (runs 87 to 93)
+ r16_reports.txt            Excerpts of make feco and the own checks of fsync_feco on run 93
  signoff.csv                Figures of the whole sign-off runs on run 74 (fsync) and run 75 (fsync_eco), written by the sign-off command
 =========================  ===================================================
