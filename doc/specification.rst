@@ -1664,13 +1664,24 @@ Plan
     terms of register outputs and ports, which gives the endpoints that
     changed. Only their cones are copied into the database, and an existing
     net of equal function serves as a cut point wherever there is one.
-    Cells left with no load are removed. The new flops are scan flops,
-    stitched as in section 16.7.
+    A changed output is rewired at the head of the repeater chain that
+    carries it to its pin, so that its new logic stays beside its inputs.
+    The scan outputs are left as the database has them, since the scan
+    insertion of the layout drives them and the RTL ties them low. Cells
+    left with no load are removed. The new flops are scan flops, stitched
+    as in section 16.7.
 
 Layout
-    The edit is placed and legalized with the unchanged cells locked,
-    routed incrementally and repaired, with the kit update's extraction
-    rules and without the banned cells.
+    Each new cell is placed at the median of its nets' bounding boxes and
+    legalized with the unchanged cells locked; where that takes a new cell
+    far from its place, the cells around it are freed for a second
+    legalization. The edit is routed incrementally and repaired with the
+    kit update's extraction rules and without the banned cells.
+
+Last round
+    The routed design is read with sign-off's own parasitics of each
+    corner, repaired once more for setup and for the hold ends that miss,
+    and routed again where it changed.
 
 Report
     The ECO database is extracted and timed afresh.
