@@ -533,6 +533,16 @@ The table lists the runs that decided something, failed ones included.
      - 64.3 %
      - n/a
      - 0
+   * - 94
+     - a5ac266
+     - sign-off of fsync_feco on run 93, every check but rtl and mutants: 25 passed; slack (recovery -0.033 ns), electrical (471 slew pins), goals (0.66 % moved) and record failed (r16)
+     - -0.033 (sign-off)
+     - n/a / 0.075 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
 
 Utilization follows the specification's definition (cells and taps over the
 core outside the macros and their halos; fill left out after routing). Run 4
@@ -574,7 +584,7 @@ The records below give the report lines, the cause and the decision.
  r15_release101.rst         make signoff of release 1.0.1 on a clean checkout (runs 85, 86)
  r15_signoff.txt            Excerpt of that make signoff on a clean checkout of 1350cdb (runs 85 and 86)
  r15_clocks.txt             Clock summary of the layouts of runs 85 and 86 (make clock-summary at commit 601fab3)
- r16_feco.rst               Functional ECO: scan outputs, placement, read data, repair rounds (runs 87 to 93)
+ r16_feco.rst               Functional ECO: scan outputs, placement, read data, repair rounds (runs 87 to 94)
  r16_reports.txt            Excerpts of make feco and the own checks of fsync_feco on run 93
  signoff.csv                Figures of the whole sign-off runs on run 74 (fsync) and run 75 (fsync_eco), written by the sign-off command
 =========================  ===================================================

@@ -1,5 +1,5 @@
 ==========================================================
- r16: functional ECO, scan outputs, placement and repair (runs 87 to 92)
+ r16: functional ECO, scan outputs, placement and repair (runs 87 to 94)
 ==========================================================
 
 1 Runs
@@ -136,12 +136,36 @@ their places, and the scan shift simulation passed through all 8 chains
 (chain 7, on hclk, now 355 flops). The routed floorplan and scan check
 passed every item but the channel density that signoff/pending lists.
 
-4 Not done
+4 Sign-off on run 93 (run 94)
+============================
+
+Every sign-off check of level fsync_feco but rtl and mutants ran once on
+run 93's layout (``signoff run signoff/fsync_feco.toml --only`` with the
+rest part's list, -j 4, without --record; 1,642 s, 23.5 GiB at most) and
+ended::
+
+    SIGNOFF FAIL fsync_feco (not signed off): 25 passed; failed: slack,
+    electrical, goals, record; not applicable: rebuilt, levels, faults;
+    not run: mutants, rtl
+
+    fail slew/func/ss_100C_1v60: 471 pins over; worst feco_patch_191/A2 2.932 ns (at most 0.5)
+    fail capacitance/func/ss_100C_1v60: 16 pins over; worst u_regs.losses_count[12]$_DFFE_PN0P_/Q 226.9 fF
+    fail recovery/func/ss_100C_1v60: -0.032882 ns, u_reset_core.second_stage$_DFF_PN0_/Q to
+         u_capture.dec_llr[6]$_DFFE_PN0P_/RESET_B; 26 of 1120 endpoints miss
+    fail feco_moved_cells_pct: 0.66384 (at most 0.5)
+    error run: runs/signoff.csv has no row for fsync_feco: run once with --record, and commit it
+
+Setup on every other path, hold (+0.075 ns), the frozen ports, pins and
+outline, equivalence with the version 2 netlist, crossings, DRC, LVS,
+antennas, IR drop, gate-level simulation and the bench passed; changed
+cells are 0.33 % against 1 %, and power is 286.06 mW. The record check
+fails because no whole run with --record has been made for the level.
+
+5 Not done
 ==========
 
 The slew and load misses of the new cells' long nets, the recovery path
-of 0.039 ns on sign-off's parasitics and the goal on moved cells are open.
-No sign-off run of level fsync_feco was made, so sign-off's own figures
-after the last round, its goals, its hand-off views and release 1.1 are
-not known.
+and the goal on moved cells are open, as sign-off read them in run 94.
+The rtl and mutants parts of fsync_feco, a run with --record, its hand-off
+views and release 1.1 are not done.
 
