@@ -297,7 +297,7 @@ A write to CTRL sends a command to the main clock domain by a handshake.
 CMD_BUSY reads 1 from the cycle after the write's data phase until the
 handshake has completed, about 9
 hclk cycles at the nominal clocks, and the command acts in the main domain
-about 8 clk cycles after the write. START
+about 8 clk cycles after the write, one more in version 2. START
 carries the values of PASS_RANGE and ACQ_CONFIG at the CTRL write, and PROBE
 carries PROBE_OFFSET. These registers can be changed freely while no command
 is in transfer, and the engine keeps the configuration of the last START.
@@ -403,6 +403,13 @@ Loss arrival at the edge that ends D2 of a LOSSES write COUNT takes the written 
                                                         includes the loss.
 Loss arrival after D2 of a LOSSES write                 The loss is added to the written value
 Loss arrival with COUNT at 0xFFFF                       COUNT wraps to 0x0000
+CTRL, PASS_RANGE, ACQ_CONFIG or PROBE_OFFSET write      ERROR response, as for a write while CMD_BUSY. CMD_BUSY
+whose address phase is the last cycle of CMD_BUSY       counts as it reads at the edge that ends the address phase.
+CTRL write whose address phase rst_n falls in           ERROR or OKAY (order free). The reset clears whatever the
+                                                        command started.
+CTRL write whose first data-phase cycle rst_n falls in  OKAY. The reset drops the command.
+PASS_RANGE, ACQ_CONFIG or PROBE_OFFSET write whose      ERROR with the register unchanged, or OKAY with the register
+address phase rst_n falls in while CMD_BUSY is set      written (order free)
 LOSSES write while CMD_BUSY                             OKAY, COUNT takes the value
 rst_n in the handshake of an UNLOCK event               The event sets IRQ_STATUS.UNLOCK no later than the second
                                                         rising hclk edge after rst_n falls, or is dropped (order

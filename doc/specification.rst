@@ -670,7 +670,10 @@ a pending event but never invent one. Each domain's crossing logic takes a
 synchronized copy of the other domain's reset.
 
 In version 2 the UNLOCK link also carries the cause of its event, and one
-register of the slave, unlock_arrival, takes its arrival (section 16.4).
+register of the slave, unlock_arrival, takes its arrival (section 16.4). In
+the same way one clk register of control's reset, command_arrival, takes the
+arrival of a command, so that a reset of the crossing logic drops a command
+whole or leaves it whole (section 16.5).
 
 9.3 Resets
 ----------
@@ -705,7 +708,8 @@ hresetn release
     AHB-Lite releases HRESETn synchronously to HCLK, so the address phase in
     the first hclk cycle after the release is taken. The slave's
     address-phase capture and ready logic are reset by hresetn itself, with
-    recovery and removal timed, and not through the synchronizer.
+    recovery and removal timed, and not through the synchronizer. In
+    version 2 so are busy_seen and core_settling (section 16.5).
     A transfer taken at the first rising hclk edge after the release waits
     one cycle, with ahb_hreadyout low, until the synchronized reset has
     released. A read then has one wait state and a write its usual one, and
@@ -1260,7 +1264,10 @@ ahb          Reset values, every register, commands, every ERROR case, writes du
 In version 2 the runs decfail, resets and ahb also check LOSSES. The
 resets run checks IRQ_STATUS.UNLOCK and COUNT together after each reset in
 the handshake of an UNLOCK event, and offset 0x034 leaves the ERROR cases
-of the ahb run (section 16.6).
+of the ahb run (section 16.6). After its lock the full_scale run reads
+STATUS in every hclk cycle through 20 sweep starts and checks that every
+copy agrees with the change of state that it shows, PASS_FIRST in the first
+copy of each sweep among them.
 
 14.3 Own scripts
 ----------------
@@ -1406,13 +1413,19 @@ in eco/ applied to a copy, so the sources of version 1 stay as released.
 ID.VERSION reads 0x02 in version 2. The reference model models no
 register, so the model and its vectors are the same for both versions.
 
-Besides LOSSES and ID.VERSION, version 2 makes one change that can be
-seen at the ports. The arrival of an UNLOCK event passes through one more
-register, so IRQ_STATUS.UNLOCK, and sts_irq after it, are set one hclk
-cycle later than in version 1 (section 16.2). For the same reason an UNLOCK
-event that arrived just before rst_n fell can set the flag after the fall
-(section 16.5). The port budgets, the pins and their order stay as in
-version 1. The LOSSES write reads write-data bits 13 to 15
+Besides LOSSES and ID.VERSION, version 2 makes changes that can be seen at
+the ports. The arrival of an UNLOCK event passes through one more register,
+so IRQ_STATUS.UNLOCK, and sts_irq after it, are set one hclk cycle later
+than in version 1 (section 16.2). For the same reason an UNLOCK event that
+arrived just before rst_n fell can set the flag after the fall (section
+16.5). A command passes through one more clk register on its way to control
+and reaches it one clk cycle later than in version 1 (Trondheim-FSYNC
+interface, section 6.1). The write verdict of the slave reads CMD_BUSY and
+the CTRL refusal of rst_n one hclk cycle earlier, at the edge that ends the
+address phase (section 16.5). STATUS.PASS shows PASS_FIRST from the first
+copy that shows a sweep, where version 1 can show the previous sweep's pass
+in copies taken in the first two clk cycles of a sweep. The port budgets, the pins and their order stay as
+in version 1. The LOSSES write reads write-data bits 13 to 15
 (ahb_hwdata[15:13]), which no register of version 1 reads and which drive
 no net in the version 1 layout (section 16.7).
 
@@ -1543,6 +1556,27 @@ unlock_arrival took at the last edge before the fall sets them at the
 first edge after it, and one whose arrival the fall cuts within the setup
 time of unlock_arrival sets them at the second edge or not at all.
 
+A command meets the same hazard in version 1. Its arrival drives 31
+registers of control, which rst_n alone resets, straight from the clk end
+of the command link, which hresetn also clears at any point of a clk cycle.
+An hresetn that falls as a command arrives can reach some of those
+registers and not others, and leave control in CAPTURE with no capture
+armed. In version 2 command_arrival, reset by u_reset_core, takes the
+arrival once, and the command is decoded from it and the staged code. The
+staging registers load in the first cycle of the hold, while holding is
+high, so a reset that clears the link after an arrival cannot load them
+again while control reads them.
+
+The write verdict (ahb_hreadyout, ahb_hresp and the write enable, all reset
+by hresetn) read CMD_BUSY and the CTRL refusal in version 1 through logic
+from flops that rst_n clears asynchronously, so a fall of rst_n just before
+the edge that ends D1 could split it into a one-cycle ERROR, or an OKAY
+whose register is not written. In version 2 two flops reset by hresetn
+itself take them at every hclk edge. busy_seen takes CMD_BUSY, or the
+command sent in that cycle, and core_settling takes the hclk copy of rst_n.
+The verdict thus reads both as they were at the edge that ends the address
+phase, from registers of its own reset.
+
 hresetn clears both ends of the link, unlock_arrival, IRQ_STATUS and COUNT
 together, so a loss in flight is never counted later. event_unlock is a
 one-cycle pulse, and the clk end of every link loses it while
@@ -1571,7 +1605,7 @@ registers.
 The collisions of dec_fail with START, STOP or PROBE depend on the clk
 cycle in which each reaches control. The delay of dec_fail is fixed
 (section 16.2), but a command crosses a synchronizer, and the interface
-gives its delay only as about 8 clk cycles (section 6.1), so the documents
+gives its delay only as about 8 clk cycles, 9 in version 2 (section 6.1), so the documents
 do not place the collision at the ports. The testbench places it by
 observing the block. At clock phases of its choice it finds the delays
 from the hclk edges at which sts_irq rises after a dec_fail and after a

@@ -9,7 +9,24 @@ diff -ruN a/rtl/fsync.sv b/rtl/fsync.sv
      logic        event_fail;
      logic [2:0]  status_state;
      logic [1:0]  status_snapshot;
-@@ -286,6 +287,7 @@
+@@ -173,7 +174,7 @@
+     logic        first_snapshot;
+     logic        last_snapshot;
+     logic        pass_cycles_clear;
+-    logic [9:0]  pass_current;
++    logic [9:0]  status_pass;
+     logic [15:0] pass_cycles_max;
+     logic        sweep_done;
+     logic [12:0] best_offset;
+@@ -274,6 +275,7 @@
+         .sts_lock            (sts_lock),
+         .sts_irq             (sts_irq),
+         .clk                 (clk),
++        .core_reset_n        (core_reset_n),
+         .core_cross_reset_n  (core_cross_reset_n),
+         .command_start       (command_start),
+         .command_stop        (command_stop),
+@@ -286,6 +288,7 @@
          .config_probe_offset (config_probe_offset),
          .event_lock          (event_lock),
          .event_unlock        (event_unlock),
@@ -17,7 +34,16 @@ diff -ruN a/rtl/fsync.sv b/rtl/fsync.sv
          .event_fail          (event_fail),
          .status_state        (status_state),
          .status_locked       (locked),
-@@ -351,6 +353,7 @@
+@@ -293,7 +296,7 @@
+         .status_tries        (status_tries),
+         .status_iterations   (status_iterations),
+         .status_edge         (status_edge),
+-        .status_pass         (pass_current),
++        .status_pass         (status_pass),
+         .status_best_offset  (best_offset),
+         .status_best_score   (best_score),
+         .status_lock_offset  (status_lock_offset),
+@@ -351,6 +354,7 @@
          .confirm_iterations  (confirm_iterations),
          .event_lock          (event_lock),
          .event_unlock        (event_unlock),
@@ -25,6 +51,47 @@ diff -ruN a/rtl/fsync.sv b/rtl/fsync.sv
          .event_fail          (event_fail),
          .status_state        (status_state),
          .status_snapshot     (status_snapshot),
+@@ -404,7 +408,7 @@
+         .pass_first          (pass_first),
+         .pass_last           (pass_last),
+         .pass_cycles_clear   (pass_cycles_clear),
+-        .pass_current        (pass_current),
++        .status_pass         (status_pass),
+         .pass_cycles_max     (pass_cycles_max),
+         .pass_issued         (pass_issued),
+         .pass_issued_last    (pass_issued_last),
+diff -ruN a/rtl/fsync_command_link.sv b/rtl/fsync_command_link.sv
+--- a/rtl/fsync_command_link.sv
++++ b/rtl/fsync_command_link.sv
+@@ -62,9 +62,11 @@
+         .q     (request_synced)
+     );
+ 
+-    // The staged command acts only after four cycles without a bus reset.
+-    // A bus reset clears the data mid-transfer, and its copy resets this side,
+-    // so a capture that may hold a mix of old and reset values is discarded.
++    // The staged command arrives three cycles after its capture, and the
++    // slave takes the arrival one cycle later, so it acts only after four
++    // cycles without a bus reset. A bus reset clears the data mid-transfer,
++    // and its copy resets this side, so a capture that may hold a mix of old
++    // and reset values is discarded.
+     always_ff @(posedge clk or negedge core_cross_reset_n) begin
+         if (!core_cross_reset_n) begin
+             holding <= 1'b0;
+@@ -89,9 +91,11 @@
+         end
+     end
+ 
+-    // Staging register
++    // Staging register, loaded in the first holding cycle. holding is low
++    // and stays low through a reset while the data are read after an
++    // arrival, so the reset cannot pulse this enable and change them.
+     always_ff @(posedge clk) begin
+-        if (!holding && request_synced && !acknowledge) begin
++        if (holding && hold_count == 2'd0) begin
+             arrived_data <= send_data;
+         end
+     end
 diff -ruN a/rtl/fsync_control.sv b/rtl/fsync_control.sv
 --- a/rtl/fsync_control.sv
 +++ b/rtl/fsync_control.sv
@@ -117,7 +184,15 @@ diff -ruN a/rtl/fsync_event_link.sv b/rtl/fsync_event_link.sv
 diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
 --- a/rtl/fsync_regs.sv
 +++ b/rtl/fsync_regs.sv
-@@ -43,6 +43,7 @@
+@@ -29,6 +29,7 @@
+ 
+     // Core clock domain
+     input  logic        clk,
++    input  logic        core_reset_n,
+     input  logic        core_cross_reset_n,
+ 
+     output logic        command_start,
+@@ -43,6 +44,7 @@
  
      input  logic        event_lock,
      input  logic        event_unlock,
@@ -125,7 +200,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
      input  logic        event_fail,
  
      input  logic [2:0]  status_state,
-@@ -77,6 +78,7 @@
+@@ -77,6 +79,7 @@
      localparam logic [3:0] INDEX_LOCK_OFFSET  = 4'd10;
      localparam logic [3:0] INDEX_PASS_CYCLES  = 4'd11;
      localparam logic [3:0] INDEX_PROBE_DATA   = 4'd12;
@@ -133,7 +208,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
  
      // Command codes
      localparam logic [1:0] CODE_START = 2'd1;
-@@ -102,12 +104,13 @@
+@@ -102,12 +105,13 @@
      always_comb begin
          address_mapped = (ahb_haddr[11:6] == 6'd0) && (ahb_haddr[1:0] == 2'd0);
          case (address_index)
@@ -149,7 +224,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
      assign address_bad = (ahb_hsize != 3'd2) | ~address_mapped | (ahb_hwrite & ~address_writable);
  
      // ------------------------------------------------------------------------
-@@ -122,7 +125,8 @@
+@@ -122,15 +126,17 @@
      logic        data_write_probe;
      logic        data_write_irq_status;
      logic        data_write_irq_enable;
@@ -159,7 +234,49 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
      logic        ready_out;
      logic        response_error;
      logic        write_accept;
-@@ -204,7 +208,8 @@
+     logic [25:0] write_data;
+ 
+     logic        command_busy;
++    logic        command_send;
++    logic        busy_seen;
+     logic        mirror_valid;
+-    logic        core_in_reset;
+     logic        ctrl_several;
+     logic        range_bad;
+     logic        config_bad;
+@@ -144,20 +150,25 @@
+     // command is taken that the core side could drop or act on unseen
+     logic core_settling;
+ 
+-    always_ff @(posedge hclk or negedge bus_reset_n) begin
+-        if (!bus_reset_n) begin
++    // rst_n clears command_busy and core_reset_bus_n at any point of a cycle,
++    // so each reaches the write verdict through one register of the ready
++    // logic's reset. A command sent in the cycle before counts as busy at
++    // once. The pin resets both, so that the refusal holds from the first
++    // cycle after an hresetn release.
++    always_ff @(posedge hclk or negedge hresetn) begin
++        if (!hresetn) begin
+             core_settling <= 1'b0;
++            busy_seen <= 1'b0;
+         end else begin
+             core_settling <= ~core_reset_bus_n | (core_settling & ~mirror_valid);
++            busy_seen <= command_busy | command_send;
+         end
+     end
+ 
+-    assign core_in_reset = ~core_reset_bus_n | core_settling;
+-
+     // Errors known from registers alone
+     assign static_error = data_bad
+-                        | (data_write_ctrl & (command_busy | core_in_reset))
+-                        | ((data_write_range | data_write_config | data_write_probe) & command_busy);
++                        | (data_write_ctrl & (busy_seen | core_settling))
++                        | ((data_write_range | data_write_config | data_write_probe) & busy_seen);
+ 
+     // Value checks on the write data, taken in the wait state
+     assign ctrl_several = (ahb_hwdata[0] & ahb_hwdata[1]) | (ahb_hwdata[0] & ahb_hwdata[2]) | (ahb_hwdata[1] & ahb_hwdata[2]);
+@@ -204,7 +215,8 @@
              data_write_probe <= 1'b0;
              data_write_irq_status <= 1'b0;
              data_write_irq_enable <= 1'b0;
@@ -169,7 +286,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
              ready_out <= 1'b1;
              response_error <= 1'b0;
              write_accept <= 1'b0;
-@@ -219,9 +224,10 @@
+@@ -219,9 +231,10 @@
                  data_write_probe <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_PROBE_OFFSET);
                  data_write_irq_status <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_IRQ_STATUS);
                  data_write_irq_enable <= take & ahb_hwrite & ~address_bad & (address_index == INDEX_IRQ_ENABLE);
@@ -181,7 +298,11 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
                      read_select[index] <= (address_index == 4'(index));
                  end
                  if (take && (ahb_hwrite || !release_seen)) begin
-@@ -267,6 +273,9 @@
+@@ -263,10 +276,12 @@
+     logic [2:0]  irq_status;
+     logic [2:0]  irq_enable;
+     logic [1:0]  command_code;
+-    logic        command_send;
      logic        probe_send;
      logic        arrived_lock;
      logic        arrived_unlock;
@@ -191,7 +312,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
      logic        arrived_fail;
  
      assign command_send = write_accept & data_write_ctrl & (write_data[2:0] != 3'd0);
-@@ -304,6 +313,19 @@
+@@ -304,6 +319,19 @@
          end
      end
  
@@ -211,7 +332,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
      // Interrupts: an arriving event wins over a clear in the same cycle
      always_ff @(posedge hclk or negedge bus_reset_n) begin
          if (!bus_reset_n) begin
-@@ -311,14 +333,43 @@
+@@ -311,14 +339,43 @@
              sts_irq <= 1'b0;
          end else begin
              if (write_accept && data_write_irq_status) begin
@@ -257,7 +378,34 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
      // ------------------------------------------------------------------------
      // Command crossing
      // ------------------------------------------------------------------------
-@@ -358,27 +409,36 @@
+@@ -346,9 +403,23 @@
+ 
+     assign {command_arrived_code, config_pass_first, config_pass_last, config_snapshots, config_iterations, config_tries, config_probe_offset} = command_arrived_data;
+ 
+-    assign command_start = command_arrived & (command_arrived_code == CODE_START);
+-    assign command_stop = command_arrived & (command_arrived_code == CODE_STOP);
+-    assign command_probe = command_arrived & (command_arrived_code == CODE_PROBE);
++    // One register of control's reset takes the arrival. hresetn clears the
++    // link's clk end at any point of a cycle; taken once, the command is
++    // acted on whole or dropped whole. The staged data stay unchanged until
++    // the next command is captured.
++    logic command_arrival;
++
++    always_ff @(posedge clk or negedge core_reset_n) begin
++        if (!core_reset_n) begin
++            command_arrival <= 1'b0;
++        end else begin
++            command_arrival <= command_arrived;
++        end
++    end
++
++    assign command_start = command_arrival & (command_arrived_code == CODE_START);
++    assign command_stop = command_arrival & (command_arrived_code == CODE_STOP);
++    assign command_probe = command_arrival & (command_arrived_code == CODE_PROBE);
+ 
+     // ------------------------------------------------------------------------
+     // Event crossings
+@@ -358,27 +429,36 @@
          .clk                (clk),
          .core_cross_reset_n (core_cross_reset_n),
          .event_pulse        (event_lock),
@@ -298,7 +446,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
      );
  
      // ------------------------------------------------------------------------
-@@ -474,13 +534,13 @@
+@@ -474,13 +554,13 @@
      assign candidates_field = 8'(CANDIDATES);
  
      // One AND-OR level behind the registered select
@@ -315,7 +463,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
          read_value[INDEX_CTRL] = {23'd0, command_busy, 8'd0};
          read_value[INDEX_PASS_RANGE] = {6'd0, pass_last, 6'd0, pass_first};
          read_value[INDEX_ACQ_CONFIG] = {20'd0, tries, iterations, 1'b0, snapshots};
-@@ -492,9 +552,10 @@
+@@ -492,9 +572,10 @@
          read_value[INDEX_LOCK_OFFSET] = {19'd0, mirror_lock_offset};
          read_value[INDEX_PASS_CYCLES] = {16'd0, mirror_pass_cycles};
          read_value[INDEX_PROBE_DATA] = {mirror_probe_done & probe_ready, 15'd0, mirror_probe_score};
@@ -327,3 +475,33 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
              ahb_hrdata = ahb_hrdata | (read_value[index] & {32{read_select[index]}});
          end
      end
+diff -ruN a/rtl/fsync_sweep.sv b/rtl/fsync_sweep.sv
+--- a/rtl/fsync_sweep.sv
++++ b/rtl/fsync_sweep.sv
+@@ -15,7 +15,7 @@
+     input  logic [9:0]  pass_first,
+     input  logic [9:0]  pass_last,
+     input  logic        pass_cycles_clear,
+-    output logic [9:0]  pass_current,
++    output logic [9:0]  status_pass,
+     output logic [15:0] pass_cycles_max,
+ 
+     // Score unit
+@@ -803,6 +803,8 @@
+     // Pass status
+     // ------------------------------------------------------------------------
+ 
++    logic [9:0] pass_current;
++
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             pass_current <= 10'd0;
+@@ -822,4 +824,8 @@
+         end
+     end
+ 
++    // pass_current loads PASS_FIRST two edges after control enters SWEEP, so
++    // until then the status takes it from control, in step with STATE
++    assign status_pass = (sweep_start || mode == MODE_START) ? pass_first : pass_current;
++
+ endmodule
