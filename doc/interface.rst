@@ -114,9 +114,12 @@ the first dec_start have no codeword meaning.
 
 dec_start is high on the output beat whose lane 0 is stream position t, the
 locked offset, once every 2,044 output beats. That is the output beat of
-input beat n + 1 with n = t div 4 (modulo 2,044). It is flagged when the
-block is LOCKED as the beat passes the middle stage of the pipeline, one
-cycle before the pins. rst_n clears dec_valid, dec_start and dec_llr.
+input beat n + 1 with n = t div 4 (modulo 2,044). A beat is flagged when the
+block is LOCKED in the cycle in which the beat is in the aligned register,
+the cycle that begins at edge E + 1 for an input beat sampled at edge E.
+With dec_fail sampled at edge F, the beat sampled at F - 1 is the last that
+can be flagged. dec_start is low while dec_valid is low. rst_n clears
+dec_valid, dec_start and dec_llr.
 
 3.2 Decoder failure
 -------------------
@@ -172,7 +175,7 @@ The transfers below get an ERROR response and change nothing:
 * a write whose value is out of range (section 5),
 * a CTRL write with more than one command bit set,
 * the writes refused while a command is in progress or the main domain is in
-  reset (section 6).
+  reset (section 7).
 
 4.2 Status pins
 ---------------
@@ -214,8 +217,10 @@ offset (section 4.1).
 5.2 Fields
 ----------
 
-The fields of every register are listed below with their reset values. NPASS
-is ceil(8,176 / K), 682 at K = 12.
+The fields of every register are listed below with their reset values. For
+the fields copied from the main domain (section 6.2) the value given is the
+one that the first copy after rst_n shows. NPASS is ceil(8,176 / K), 682 at
+K = 12.
 
 ============= ======= ================== ======== =============================================
 Register      Bits    Field              Reset    Meaning
@@ -246,8 +251,8 @@ STATUS        11:8    TRIES              0        Failed tries at the current of
 STATUS        15:12   ITERATIONS         0        Full iterations of the last try
 STATUS        17:16   EDGE               0        Edge corrections, 0 or 1
 STATUS        31:22   PASS               0        Pass being swept
-BEST          12:0    BEST_OFFSET        0        Best offset of the last sweep
-BEST          31:16   BEST_SCORE         0        Its score, signed
+BEST          12:0    BEST_OFFSET        0        Best offset, see section 6.2
+BEST          31:16   BEST_SCORE         -32,768  Its score, signed
 LOCK_OFFSET   12:0    OFFSET             0        Locked offset, valid while LOCKED
 PASS_CYCLES   15:0    CYCLES             0        Longest pass since START, clk cycles
 PROBE_DATA    15:0    SCORE              0        Score at PROBE_OFFSET, signed
@@ -256,9 +261,11 @@ LOSSES        15:0    COUNT              0        Lock losses by dec_fail, modul
                                                   Version 2 only.
 ============= ======= ================== ======== =============================================
 
-CTRL reads 0 except for CMD_BUSY. A CTRL write must set exactly one command
-bit, and a write of 0 is a no-op with an OKAY response. A PASS_RANGE write
-with PASS_FIRST > PASS_LAST or PASS_LAST >= NPASS, and an ACQ_CONFIG or
+CTRL reads 0 except for CMD_BUSY, and CMD_BUSY is ignored on write. A CTRL
+write must set exactly one command bit. A write of 0 is a no-op with an OKAY
+response unless CMD_BUSY or the main-reset refusal of section 7 applies,
+which gives ERROR as for any CTRL write. A PASS_RANGE write with
+PASS_FIRST > PASS_LAST or PASS_LAST >= NPASS, and an ACQ_CONFIG or
 PROBE_OFFSET write with a field out of its range, get an ERROR response.
 
 In version 2 a LOSSES write loads COUNT with bits 15:0 of any value. It
@@ -295,19 +302,33 @@ Code  State     Activity
 
 A write to CTRL sends a command to the main clock domain by a handshake.
 CMD_BUSY reads 1 from the cycle after the write's data phase until the
-handshake has completed, about 9
-hclk cycles at the nominal clocks, and the command acts in the main domain
-about 8 clk cycles after the write, one more in version 2. START
-carries the values of PASS_RANGE and ACQ_CONFIG at the CTRL write, and PROBE
-carries PROBE_OFFSET. These registers can be changed freely while no command
-is in transfer, and the engine keeps the configuration of the last START.
+handshake has completed, about 9 hclk cycles at the nominal clocks. The
+command reaches control in the clk cycle that begins at the seventh or
+eighth rising clk edge after the hclk edge that ends D2 of the CTRL write
+(section 4.1), 60 to 80 ns after that edge at the nominal clocks, and acts
+at the end of that cycle. Which of the two edges it is depends on the
+synchronizer. In version 2 the command reaches control one clk cycle later,
+in the cycle that begins at the eighth or ninth edge, 70 to 90 ns after the
+hclk edge.
+
+START carries the values of PASS_RANGE and ACQ_CONFIG at the CTRL write, and
+PROBE carries PROBE_OFFSET. These registers can be changed freely while no
+command is in transfer, and the engine keeps the configuration of the last
+START.
 
 START is accepted in every state. It drops lock, with an UNLOCK event if the
 block was locked, and starts acquisition at snapshot 0. STOP returns the
-block to IDLE from every state, with an UNLOCK event if it was locked. PROBE
-clears PROBE_DATA.DONE at the write, reads the score of PROBE_OFFSET from
-the score banks, and sets DONE when the score has arrived. It is
-accepted in every state.
+block to IDLE from every state, with an UNLOCK event if it was locked.
+STOP changes only STATE and LOCKED. Every other STATUS field, BEST,
+LOCK_OFFSET and PASS_CYCLES keep their values, except that a try, pass or
+best-offset comparison that ends within 3 clk cycles of the edge at which
+STOP acts still updates its own fields.
+
+PROBE clears PROBE_DATA.DONE at the write, reads the score of PROBE_OFFSET
+from the score banks, and sets DONE when the score has arrived. It is
+accepted in every state. The score banks keep their contents through either
+reset. An offset that has not been scored since power-up reads an undefined
+score.
 
 6.2 Status
 ----------
@@ -315,15 +336,29 @@ accepted in every state.
 The fields of STATUS, BEST, LOCK_OFFSET, PASS_CYCLES and PROBE_DATA are
 copied from the main clock domain continuously, a new copy every 7 to 8
 hclk cycles at the nominal clocks. STATUS.VALID reads 0 after either reset
-until the first copy has arrived. STATUS.PASS takes PASS_FIRST when a
-sweep starts, ahead of its preload, steps by one as each pass but the last
-ends, and keeps the last pass until the next sweep starts. PROBE_DATA.DONE
-reads 0 from the PROBE write until the second status copy taken after
-CMD_BUSY has fallen, about 25 to 40 hclk cycles after the write, so that
-a copy taken before the probe acted never shows DONE. STATUS.TRIES is cleared by a restart and by the first LOAD after a
-sweep, and after ACQ_FAIL it keeps CONFIRM_TRIES until the next sweep ends.
-STATUS.ITERATIONS is updated at the end of every try, cleared by START and
-by dec_fail, and kept over the restart that follows ACQ_FAIL.
+until the first copy has arrived. While VALID reads 0, STATUS, BEST,
+LOCK_OFFSET, PASS_CYCLES and PROBE_DATA read 0.
+
+STATUS.PASS takes PASS_FIRST when a sweep starts, ahead of its preload,
+steps by one as each pass but the last ends, and keeps the last pass until
+the next sweep starts. STATUS.SNAPSHOT keeps its last value outside CAPTURE
+and SWEEP. STATUS.TRIES is cleared by START, by dec_fail in LOCKED, by an
+edge correction and when the last snapshot's sweep ends. After ACQ_FAIL it
+keeps CONFIRM_TRIES until then. STATUS.ITERATIONS is updated at the end of
+every try, cleared by START and by dec_fail in LOCKED, and kept over the
+restart that follows ACQ_FAIL. STATUS.EDGE is cleared by START, by dec_fail
+in LOCKED and by ACQ_FAIL. START clears PASS_CYCLES, so it reads 0 until the
+first pass ends.
+
+BEST holds the best offset of the last snapshot's sweep and its score.
+During that sweep BEST shows the running best, restarted at offset
+K PASS_FIRST and score -32,768 as the sweep starts. Before that it shows the
+result of the previous acquisition's last sweep, or its value after reset,
+and a copy taken in the first cycles of the sweep may show either.
+
+PROBE_DATA.DONE reads 0 from the PROBE write until the second status copy
+taken after CMD_BUSY has fallen, about 25 to 40 hclk cycles after the
+write, so that a copy taken before the probe acted never shows DONE.
 
 6.3 Events
 ----------
@@ -366,8 +401,8 @@ CTRL write taken at the edge that ends the     ERROR response, command dropped, 
 last data-phase cycle of another CTRL write    that edge on
 PASS_RANGE, ACQ_CONFIG or PROBE_OFFSET write   ERROR response, register unchanged. The configuration sent is
 while CMD_BUSY                                 the one at the CTRL write.
-CTRL write from 3 hclk cycles after rst_n      ERROR response, command dropped. No acknowledged command is
-falls until STATUS.VALID reads 1 again         ever dropped.
+CTRL write from 3 hclk cycles after rst_n      ERROR response, command dropped
+falls until STATUS.VALID reads 1 again
 CTRL write whose first data-phase cycle rst_n  ERROR or OKAY (order free). The reset clears whatever the command
 falls in                                       started.
 CTRL write whose second data-phase cycle       OKAY, decided in the first. The reset drops the command.
@@ -378,13 +413,21 @@ Writes to registers other than CTRL while      OKAY, the register takes the valu
 rst_n alone is asserted
 Any transfer while hresetn is asserted         Not taken. ahb_hreadyout is high and ahb_hresp low.
 Address phase in the first hclk cycle after    Taken. Held one cycle until the synchronized hresetn has
-hresetn rises                                  released, so a read has one wait state and a write its usual
-                                               one. Both complete in their second data-phase cycle.
+hresetn rises                                  released, so an OKAY read has one wait state and an OKAY
+                                               write its usual one, and both complete in their second
+                                               data-phase cycle. An ERROR response follows the held cycle
+                                               (0/0, 0/1, 1/1).
 Read in the first hclk cycle after rst_n       OKAY. STATUS reads VALID 0 until the first status copy after the
 rises                                          release.
 PROBE during a sweep                           PROBE_DATA holds the old or the new score of the offset (order
                                                free)
 ============================================== ==============================================================
+
+Apart from a command that a reset meets before it reaches control, no
+command answered OKAY is dropped. rst_n drops a command from its data phase
+on and clears the rest of the main domain with it. hresetn drops a command
+from the edge that ends D2 on, and the engine then goes on as before the
+write.
 
 Version 2 adds the cases below. A loss and its arrival are as defined in
 section 6.3, and D1 and D2 are the data-phase cycles of section 4.1.

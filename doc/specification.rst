@@ -292,14 +292,16 @@ K     Fill reads    Cycles with a    Free port-1      Least slack
 4.4 Sweep time
 --------------
 
-A sweep that starts in cycle S presents its preload reads in cycles S + 8 to
-S + 39, and term c of pass m in cycle S + 40 + 1,024 (m - PASS_FIRST) + c
-when no fill is late. A sweep of P passes thus presents its last term in
-cycle S + 39 + 1,024 P, and it ends when the score update of its last pass is
-done (section 5.2). A full sweep at K = 12 has 682 passes and takes about
-698,440 cycles (7.0 ms). The longest pass since the last START is reported
-in PASS_CYCLES, and the testbench reports it as the figure pass_cycles,
-whose goal is 1,024.
+A sweep starts in cycle S, its first cycle in SWEEP, which begins 2 clk
+cycles after the edge that samples the last beat of the snapshot at the
+west pins. It presents its preload reads in cycles S + 8 to S + 39, and term
+c of pass m in cycle S + 40 + 1,024 (m - PASS_FIRST) + c when no fill is
+late. A sweep of P passes thus presents its last term in cycle
+S + 39 + 1,024 P, and it ends when the score update of its last pass is done
+(section 5.2). A full sweep at K = 12 has 682 passes and takes about 698,440
+cycles (7.0 ms). PASS_CYCLES reports the longest pass (Trondheim-FSYNC
+interface, section 5.2), and the testbench reports it as the figure
+pass_cycles, whose goal is 1,024.
 
 5 Scores
 ========
@@ -357,10 +359,11 @@ section 5.4 picks t - 1.
 5.4 Best offset
 ---------------
 
-At the start of the last snapshot's sweep, best_score is set to -32,768 and
-best_offset to K PASS_FIRST. During that sweep each new score of a valid
-offset, taken in increasing offset order, replaces the best when it is
-strictly greater. A tie therefore goes to the lower offset.
+As the last snapshot's sweep starts, best_offset and best_score are
+restarted at the values that the Trondheim-FSYNC interface, section 6.2,
+gives for BEST. During that sweep each new score of a valid offset, taken in
+increasing offset order, replaces the best when it is strictly greater. A
+tie therefore goes to the lower offset.
 
 5.5 Score probe
 ---------------
@@ -499,8 +502,10 @@ takes EDGE_CYCLES = 31 cycles: 8 cycles for the last writes to land, 16
 cycles of reads (the head of a column on port 0, its tail on port 1) and
 the verdict.
 
-A try that starts in cycle C with n full iterations ends in cycle C + N,
-edge check included, as listed below.
+A try starts in cycle C, its first cycle in CONFIRM, which begins 3 clk
+cycles after the edge that samples the last beat of the load at the west
+pins. A try with n full iterations ends in cycle C + N, edge check included,
+as listed below, and control leaves CONFIRM at the end of that cycle.
 
 =============================================== ==================================
 Outcome                                         N
@@ -712,8 +717,8 @@ hresetn release
     version 2 so are busy_seen and core_settling (section 16.5).
     A transfer taken at the first rising hclk edge after the release waits
     one cycle, with ahb_hreadyout low, until the synchronized reset has
-    released. A read then has one wait state and a write its usual one, and
-    both complete in their second data-phase cycle.
+    released. The responses that follow are given in the Trondheim-FSYNC
+    interface, section 7.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -1604,15 +1609,16 @@ registers.
 
 The collisions of dec_fail with START, STOP or PROBE depend on the clk
 cycle in which each reaches control. The delay of dec_fail is fixed
-(section 16.2), but a command crosses a synchronizer, and the interface
-gives its delay only as about 8 clk cycles, 9 in version 2 (section 6.1), so the documents
-do not place the collision at the ports. The testbench places it by
-observing the block. At clock phases of its choice it finds the delays
-from the hclk edges at which sts_irq rises after a dec_fail and after a
-command, and it aims dec_fail with them. This is a known limit of testing
-at the ports alone. The aim holds for the clock phases and synchronizer
-outcomes of the simulation, and an arrival one hclk edge later, which
-section 16.2 allows, is not seen in a simulation without delays.
+(section 16.2), but a command crosses a synchronizer, whose outcome moves
+its arrival by one clk cycle (Trondheim-FSYNC interface, section 6.1), so
+the ports alone do not fix the cycle of the collision. The testbench places
+it by observing the block. At clock phases of its choice it finds the
+delays from the hclk edges at which sts_irq rises after a dec_fail and
+after a command, and it aims dec_fail with them. This is a known limit of
+testing at the ports alone. The aim holds for the clock phases and
+synchronizer outcomes of the simulation, and an arrival one hclk edge
+later, which section 16.2 allows, is not seen in a simulation without
+delays.
 
 16.7 New registers and scan
 ---------------------------
