@@ -72,7 +72,7 @@ export LAYOUT_SDC     := $(abspath constraints/fsync_func.sdc)
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: feco-src feco-synth feco-bench feco-xcheck feco-signoff-quick feco-plan feco-plan-check feco-edit feco
+.PHONY: feco-src feco-synth feco-bench feco-xcheck feco-check-resets feco-signoff-quick feco-plan feco-plan-check feco-edit feco
 .PHONY: feco-equiv-edit feco-check-edit feco-equiv feco-check-routed feco-check feco-scan-sim feco-handoff clock-summary
 .PHONY: help model views synth floorplan place route gds picture early layout-check bench signoff-quick check-floorplan xcheck scan-sim equiv handoff check-routed signoff-routed signoff ci clean eco check-eco check-eco-faults signoff-eco eco-handoff
 
@@ -105,6 +105,7 @@ help:
 	@echo "make signoff-eco      the whole sign-off run of the ECO level"
 	@echo "make feco-src         version 2's RTL and bench: the patches of eco/ on a copy"
 	@echo "make feco-bench       every bench run on version 2 (feco-xcheck: its reset check)"
+	@echo "make feco-check-resets reset-domain crossings of version 2 against their reasons"
 	@echo "make feco-synth       synthesis of version 2"
 	@echo "make feco-plan        version 2's changed cones planned on the kit-updated netlist"
 	@echo "make feco             functional ECO: edit, routing and repair, report, GDS"
@@ -336,6 +337,12 @@ feco-bench: $(FECO_PATCHED)
 
 feco-xcheck: $(FECO_PATCHED)
 	XCHECK_BENCH=$(FECO_SRC)/tb/fsync_xcheck_tb.sv tools/xcheck.sh $(CHECKS_DIR)/feco_xcheck $(FECO_RTL)
+
+# Every register that takes data from a register that another reset clears
+# at any time, held to its written reason
+feco-check-resets: $(FECO_PATCHED)
+	python3 scripts/check_resets.py --top $(TOP) --reasons eco/version2_reset_crossings.txt \
+	  --work $(FECO_DIR)/resets $(FECO_RTL)
 
 # Mutants of version 2 run in make signoff; in CI they would add about 40
 # minutes to a run that aims at 30
