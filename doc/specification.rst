@@ -1523,7 +1523,13 @@ hclk side reads cause_held only through unlock_arrival, at the fourth
 rising hclk edge after the request rises or later, more than 60 ns after
 the cause was launched. The cause thus crosses as data qualified by the
 request, under the 10 ns maximum delay between the clocks of section 13.4.
-The LOCK and ACQ_FAIL links carry no cause and are as in version 1.
+The LOCK and ACQ_FAIL links carry no cause.
+
+A launch of the UNLOCK link is pending AND idle, where idle is a flop that
+holds request and the synchronized acknowledge both low, taken one clk edge
+earlier. A reset clears pending and idle, so it never raises the launch and
+never loads cause_held. A launch behind a finished handshake therefore
+comes one clk cycle later than on the other links.
 
 The cause flops have no reset so that no reset can change the cause of an
 arrival that the hclk side has already taken. Every arrival follows a
@@ -1581,6 +1587,12 @@ itself take them at every hclk edge. busy_seen takes CMD_BUSY, or the
 command sent in that cycle, and core_settling takes the hclk copy of rst_n.
 The verdict thus reads both as they were at the edge that ends the address
 phase, from registers of its own reset.
+
+On the hclk end of every event link an arrival is request_synced AND NOT
+seen, where seen follows the acknowledge flop but resets to 1. A reset
+clears request_synced and sets seen, so it can cut an arrival short but
+never raise one that was already acknowledged, whichever flop it reaches
+first.
 
 hresetn clears both ends of the link, unlock_arrival, IRQ_STATUS and COUNT
 together, so a loss in flight is never counted later. event_unlock is a

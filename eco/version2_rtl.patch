@@ -143,7 +143,34 @@ diff -ruN a/rtl/fsync_event_link.sv b/rtl/fsync_event_link.sv
  );
  
      // ------------------------------------------------------------------------
-@@ -49,6 +53,29 @@
+@@ -32,7 +36,25 @@
+         .q     (acknowledge_synced)
+     );
+ 
+-    assign launch = pending & ~request & ~acknowledge_synced;
++    // With a cause, the launch waits for idle, a registered copy of request
++    // and acknowledge_synced both low. A reset then only clears the terms of
++    // the launch, so it can never load cause_held. A launch behind a
++    // finished handshake comes one cycle later than without a cause.
++    if (CAUSE) begin : g_idle
++        logic idle;
++
++        always_ff @(posedge clk or negedge core_cross_reset_n) begin
++            if (!core_cross_reset_n) begin
++                idle <= 1'b0;
++            end else begin
++                idle <= ~(launch | (request & ~acknowledge_synced)) & ~acknowledge_synced;
++            end
++        end
++
++        assign launch = pending & idle;
++    end else begin : g_no_idle
++        assign launch = pending & ~request & ~acknowledge_synced;
++    end
+ 
+     always_ff @(posedge clk or negedge core_cross_reset_n) begin
+         if (!core_cross_reset_n) begin
+@@ -49,10 +71,34 @@
      end
  
      // ------------------------------------------------------------------------
@@ -173,14 +200,31 @@ diff -ruN a/rtl/fsync_event_link.sv b/rtl/fsync_event_link.sv
      // Bus side acknowledge
      // ------------------------------------------------------------------------
  
-@@ -62,6 +89,7 @@
+     logic request_synced;
++    logic seen;
+ 
+     fsync_sync u_request_sync (
+         .clk   (hclk),
+@@ -61,13 +107,18 @@
+         .q     (request_synced)
      );
  
-     assign arrived = request_synced & ~acknowledge;
+-    assign arrived = request_synced & ~acknowledge;
++    assign arrived = request_synced & ~seen;
 +    assign cause = cause_held;
  
++    // seen follows acknowledge but resets to 1, so that a reset, which
++    // clears request_synced, can cut an arrival but never raise one
      always_ff @(posedge hclk or negedge bus_cross_reset_n) begin
          if (!bus_cross_reset_n) begin
+             acknowledge <= 1'b0;
++            seen <= 1'b1;
+         end else begin
+             acknowledge <= request_synced;
++            seen <= request_synced;
+         end
+     end
+ 
 diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
 --- a/rtl/fsync_regs.sv
 +++ b/rtl/fsync_regs.sv
