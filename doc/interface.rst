@@ -307,9 +307,7 @@ command reaches control in the clk cycle that begins at the seventh or
 eighth rising clk edge after the hclk edge that ends D2 of the CTRL write
 (section 4.1), 60 to 80 ns after that edge at the nominal clocks, and acts
 at the end of that cycle. Which of the two edges it is depends on the
-synchronizer. In version 2 the command reaches control one clk cycle later,
-in the cycle that begins at the eighth or ninth edge, 70 to 90 ns after the
-hclk edge.
+synchronizer.
 
 START carries the values of PASS_RANGE and ACQ_CONFIG at the CTRL write, and
 PROBE carries PROBE_OFFSET. These registers can be changed freely while no

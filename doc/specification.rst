@@ -676,9 +676,9 @@ synchronized copy of the other domain's reset.
 
 In version 2 the UNLOCK link also carries the cause of its event, and one
 register of the slave, unlock_arrival, takes its arrival (section 16.4). In
-the same way one clk register of control's reset, command_arrival, takes the
-arrival of a command, so that a reset of the crossing logic drops a command
-whole or leaves it whole (section 16.5).
+the same way the flop that ends the hold of a command is reset with control,
+so that a reset of the crossing logic drops a command whole or leaves it
+whole (section 16.5).
 
 9.3 Resets
 ----------
@@ -1423,9 +1423,7 @@ the ports. The arrival of an UNLOCK event passes through one more register,
 so IRQ_STATUS.UNLOCK, and sts_irq after it, are set one hclk cycle later
 than in version 1 (section 16.2). For the same reason an UNLOCK event that
 arrived just before rst_n fell can set the flag after the fall (section
-16.5). A command passes through one more clk register on its way to control
-and reaches it one clk cycle later than in version 1 (Trondheim-FSYNC
-interface, section 6.1). The write verdict of the slave reads CMD_BUSY and
+16.5). The write verdict of the slave reads CMD_BUSY and
 the CTRL refusal of rst_n one hclk cycle earlier, at the edge that ends the
 address phase (section 16.5). STATUS.PASS shows PASS_FIRST from the first
 copy that shows a sweep, where version 1 can show the previous sweep's pass
@@ -1572,11 +1570,11 @@ registers of control, which rst_n alone resets, straight from the clk end
 of the command link, which hresetn also clears at any point of a clk cycle.
 An hresetn that falls as a command arrives can reach some of those
 registers and not others, and leave control in CAPTURE with no capture
-armed. In version 2 command_arrival, reset by u_reset_core, takes the
-arrival once, and the command is decoded from it and the staged code. The
-staging registers load in the first cycle of the hold, while holding is
-high, so a reset that clears the link after an arrival cannot load them
-again while control reads them.
+armed. In version 2 that flop, arrived, is reset by u_reset_core, as
+control is, so it is the one register that takes the end of the hold. An
+hresetn at any point of the cycle then leaves the command acted on whole,
+with the configuration captured four cycles before, or dropped whole. The
+command reaches control at the same edge as in version 1.
 
 The write verdict (ahb_hreadyout, ahb_hresp and the write enable, all reset
 by hresetn) read CMD_BUSY and the CTRL refusal in version 1 through logic

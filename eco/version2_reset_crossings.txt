@@ -18,7 +18,7 @@
 # Command crossing, clk side
 # -----------------------------------------------------------------------------
 
-u_control.*             *                                                                     u_regs.u_command_link.arrived_data  The staging register loads only in the first cycle of the hold, while holding is high, and control reads it only under command_start, command_stop or command_probe, which need the arrival three clk cycles after the load and command_arrival one cycle later, so a load that a reset tears is never acted on, and a reset that clears the link after an arrival cannot load it again.
+u_control.*             *                                                                     u_regs.u_command_link.arrived_data  The staging register loads only while holding and acknowledge are low, and control reads it only under arrived, four clk cycles after the load with no crossing reset in between, so a load that a reset tears is never acted on, and one that a reset raises in the arrival cycle lands after control has taken the data.
 
 # -----------------------------------------------------------------------------
 # CTRL refusal, hclk side
@@ -32,7 +32,7 @@ u_regs.busy_seen        u_regs.u_command_link.request,u_regs.u_command_link.u_ac
 # Command crossing, arrival
 # -----------------------------------------------------------------------------
 
-u_regs.command_arrival  u_regs.u_command_link.arrived                                         -                                   arrived is a register, which a reset can only clear, and command_arrival is its only reader in control's reset, so a command is acted on whole or dropped whole.
+u_regs.u_command_link.arrived  u_regs.u_command_link.holding,u_regs.u_command_link.hold_count  -                   arrived is reset with control by rst_n alone and is the one register that takes the end of the hold, so an hresetn that clears the hold at any point of a cycle leaves the command acted on whole, with data captured four cycles before, or dropped whole.
 
 # -----------------------------------------------------------------------------
 # Event crossings, hclk side

@@ -63,35 +63,48 @@ diff -ruN a/rtl/fsync.sv b/rtl/fsync.sv
 diff -ruN a/rtl/fsync_command_link.sv b/rtl/fsync_command_link.sv
 --- a/rtl/fsync_command_link.sv
 +++ b/rtl/fsync_command_link.sv
-@@ -62,9 +62,11 @@
-         .q     (request_synced)
-     );
+@@ -15,6 +15,7 @@
  
--    // The staged command acts only after four cycles without a bus reset.
--    // A bus reset clears the data mid-transfer, and its copy resets this side,
--    // so a capture that may hold a mix of old and reset values is discarded.
-+    // The staged command arrives three cycles after its capture, and the
-+    // slave takes the arrival one cycle later, so it acts only after four
-+    // cycles without a bus reset. A bus reset clears the data mid-transfer,
-+    // and its copy resets this side, so a capture that may hold a mix of old
-+    // and reset values is discarded.
-     always_ff @(posedge clk or negedge core_cross_reset_n) begin
-         if (!core_cross_reset_n) begin
+     // Core side
+     input  logic             clk,
++    input  logic             core_reset_n,
+     input  logic             core_cross_reset_n,
+     output logic             arrived,
+     output logic [WIDTH-1:0] arrived_data
+@@ -70,15 +71,12 @@
              holding <= 1'b0;
-@@ -89,9 +91,11 @@
+             hold_count <= 2'd0;
+             acknowledge <= 1'b0;
+-            arrived <= 1'b0;
+         end else begin
+-            arrived <= 1'b0;
+             if (holding) begin
+                 hold_count <= hold_count + 2'd1;
+                 if (hold_count == 2'd3) begin
+                     holding <= 1'b0;
+                     acknowledge <= 1'b1;
+-                    arrived <= 1'b1;
+                 end
+             end else if (request_synced && !acknowledge) begin
+                 holding <= 1'b1;
+@@ -89,6 +87,17 @@
          end
      end
  
--    // Staging register
-+    // Staging register, loaded in the first holding cycle. holding is low
-+    // and stays low through a reset while the data are read after an
-+    // arrival, so the reset cannot pulse this enable and change them.
++    // The end of the hold is taken by one register that rst_n alone resets,
++    // as control is. hresetn clears the hold at any point of a cycle, so the
++    // command is then acted on whole or dropped whole.
++    always_ff @(posedge clk or negedge core_reset_n) begin
++        if (!core_reset_n) begin
++            arrived <= 1'b0;
++        end else begin
++            arrived <= holding && (hold_count == 2'd3);
++        end
++    end
++
+     // Staging register
      always_ff @(posedge clk) begin
--        if (!holding && request_synced && !acknowledge) begin
-+        if (holding && hold_count == 2'd0) begin
-             arrived_data <= send_data;
-         end
-     end
+         if (!holding && request_synced && !acknowledge) begin
 diff -ruN a/rtl/fsync_control.sv b/rtl/fsync_control.sv
 --- a/rtl/fsync_control.sv
 +++ b/rtl/fsync_control.sv
@@ -422,34 +435,15 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
      // ------------------------------------------------------------------------
      // Command crossing
      // ------------------------------------------------------------------------
-@@ -346,9 +403,23 @@
- 
-     assign {command_arrived_code, config_pass_first, config_pass_last, config_snapshots, config_iterations, config_tries, config_probe_offset} = command_arrived_data;
- 
--    assign command_start = command_arrived & (command_arrived_code == CODE_START);
--    assign command_stop = command_arrived & (command_arrived_code == CODE_STOP);
--    assign command_probe = command_arrived & (command_arrived_code == CODE_PROBE);
-+    // One register of control's reset takes the arrival. hresetn clears the
-+    // link's clk end at any point of a cycle; taken once, the command is
-+    // acted on whole or dropped whole. The staged data stay unchanged until
-+    // the next command is captured.
-+    logic command_arrival;
-+
-+    always_ff @(posedge clk or negedge core_reset_n) begin
-+        if (!core_reset_n) begin
-+            command_arrival <= 1'b0;
-+        end else begin
-+            command_arrival <= command_arrived;
-+        end
-+    end
-+
-+    assign command_start = command_arrival & (command_arrived_code == CODE_START);
-+    assign command_stop = command_arrival & (command_arrived_code == CODE_STOP);
-+    assign command_probe = command_arrival & (command_arrived_code == CODE_PROBE);
- 
-     // ------------------------------------------------------------------------
-     // Event crossings
-@@ -358,27 +429,36 @@
+@@ -339,6 +396,7 @@
+         .send_data          (command_data),
+         .busy               (command_busy),
+         .clk                (clk),
++        .core_reset_n       (core_reset_n),
+         .core_cross_reset_n (core_cross_reset_n),
+         .arrived            (command_arrived),
+         .arrived_data       (command_arrived_data)
+@@ -358,27 +416,36 @@
          .clk                (clk),
          .core_cross_reset_n (core_cross_reset_n),
          .event_pulse        (event_lock),
@@ -490,7 +484,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
      );
  
      // ------------------------------------------------------------------------
-@@ -474,13 +554,13 @@
+@@ -474,13 +541,13 @@
      assign candidates_field = 8'(CANDIDATES);
  
      // One AND-OR level behind the registered select
@@ -507,7 +501,7 @@ diff -ruN a/rtl/fsync_regs.sv b/rtl/fsync_regs.sv
          read_value[INDEX_CTRL] = {23'd0, command_busy, 8'd0};
          read_value[INDEX_PASS_RANGE] = {6'd0, pass_last, 6'd0, pass_first};
          read_value[INDEX_ACQ_CONFIG] = {20'd0, tries, iterations, 1'b0, snapshots};
-@@ -492,9 +572,10 @@
+@@ -492,9 +559,10 @@
          read_value[INDEX_LOCK_OFFSET] = {19'd0, mirror_lock_offset};
          read_value[INDEX_PASS_CYCLES] = {16'd0, mirror_pass_cycles};
          read_value[INDEX_PROBE_DATA] = {mirror_probe_done & probe_ready, 15'd0, mirror_probe_score};

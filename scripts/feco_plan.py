@@ -1400,6 +1400,36 @@ class Planner:
         self.reconnections.append({"instance": inst, "pin": pin, "from": old_net, "to": target})
 
 
+# Synthesis names a register after its RTL name and the kind of flop that it
+# mapped (such as $_DFFE_PN0P_), and a change of the logic around a register
+# can change that kind alone. A register of the new netlist whose name
+# differs from one of the database only there takes the database's name, so
+# that it is compared with that register instead of being taken as new.
+REGISTER_KIND = re.compile(r"\$_[A-Z0-9_]+$")
+
+
+def align_register_names(old, new):
+    by_base = defaultdict(list)
+    for name in old.insts:
+        if old.cells.get(old.master(name)) and old.kind(name) == "register":
+            by_base[REGISTER_KIND.sub("", name)].append(name)
+    renames = {}
+    for name in new.order:
+        if name in old.insts or new.kind(name) != "register":
+            continue
+        base = REGISTER_KIND.sub("", name)
+        candidates = [candidate for candidate in by_base.get(base, []) if candidate not in new.insts]
+        if base != name and len(candidates) == 1:
+            renames[name] = candidates[0]
+    if renames:
+        new.insts = {renames.get(name, name): value for name, value in new.insts.items()}
+        new.order = [renames.get(name, name) for name in new.order]
+        new.connect()
+    for name, target in sorted(renames.items()):
+        log(f"feco_plan: register {name} of the new netlist compared with {target} of the database")
+    return renames
+
+
 def is_inserted(key):
     return key.startswith("port:") and INSERTED_OUTPUTS.match(key[5:]) is not None
 
@@ -1763,6 +1793,7 @@ def command_plan(arguments):
     old = Netlist(arguments.database, cells)
     new = Netlist(arguments.netlist, cells)
     log(f"feco_plan: database {len(old.insts)} instances, new netlist {len(new.insts)} instances")
+    align_register_names(old, new)
     locations = read_locations(arguments.def_file)
     log(f"feco_plan: {len(locations)} placed instances and pins from {arguments.def_file}")
 
@@ -1853,6 +1884,7 @@ def command_check(arguments):
     write_netlist(old, plan, arguments.patched)
     patched = Netlist(arguments.patched, cells)
     new = Netlist(arguments.netlist, cells)
+    align_register_names(old, new)
     log(f"feco_check: patched netlist {arguments.patched}, {len(patched.insts)} instances "
         f"({len(patched.insts) - len(old.insts):+d})")
 
