@@ -110,6 +110,8 @@ help:
 	@echo "make feco-plan        version 2's changed cones planned on the kit-updated netlist"
 	@echo "make feco             functional ECO: edit, routing and repair, report, GDS"
 	@echo "make feco-equiv       equivalence of the ECO netlist with version 2's RTL"
+	@echo "make eco-signoff-routed  sign-off layout and timing checks on the ECO database"
+	@echo "make feco-signoff-routed sign-off layout and timing checks on the functional ECO database"
 	@echo "make feco-handoff     hand-off views of the functional ECO database"
 	@echo "make clock-summary    insertion delay of each clock at its sinks, three levels, three corners"
 	@echo "make ci               the CI sequence, timed step by step"
@@ -508,7 +510,7 @@ layout-check: $(PLACED_DEF)
 	signoff run $(SIGNOFF_TOML) --only macros,grid -D layout=$(basename $(PLACED_DEF))
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF)
 
 # Floorplan, routing-layer and scan checks on the routed design
 check-routed: $(FINISHED)
@@ -548,12 +550,23 @@ model:
 signoff-quick:
 	signoff run $(SIGNOFF_TOML) --only $(SIGNOFF_QUICK)
 
-# The routed design's layout and timing checks. A miss that signoff/pending
-# lists leaves the run open (exit 0); any other fails it.
+# The routed design's layout and timing checks, at each level. A miss that
+# signoff/pending lists leaves the run open (exit 0); any other fails it.
 SIGNOFF_ROUTED := routing,antenna,placement,macros,grid,parasitics,slack,clocks,electrical
 
 signoff-routed: $(FINAL_GDS)
 	signoff run $(SIGNOFF_TOML) --only $(SIGNOFF_ROUTED) --out build/signoff-routed
+
+.PHONY: eco-signoff-routed feco-signoff-routed
+
+# These checks read no GDS: the DEF, the extraction rules, the SRAM's LEF and
+# model, and the RTL that the design file names, which for version 2 is the
+# patched copy
+eco-signoff-routed: $(ECO_FINAL).def $(ECO_RULES) $(SRAM_LEF)
+	signoff run $(ECO_TOML) --only $(SIGNOFF_ROUTED) --out build/signoff/fsync_eco_routed
+
+feco-signoff-routed: $(FECO_FINAL).def $(FECO_RULES) $(FECO_PATCHED) $(SRAM_LEF)
+	signoff run $(FECO_TOML) --only $(SIGNOFF_ROUTED) --out build/signoff/fsync_feco_routed
 
 # The whole sign-off on the routed design, and the project's own checks
 #
@@ -684,48 +697,85 @@ bench:
 
 # Each step runs to its end. A step whose prerequisite step failed is counted
 # as failed without being run, so that a broken netlist costs no layout time.
-# A failed step that signoff/pending lists under its own name (a key without
-# a colon) is open: it is shown, and it does not fail CI.
+#
+# A failed step is open only when it ran to its end and named each failed
+# item (lines 'SCRIPT: failed ITEM' ahead of 'SCRIPT: FAIL, N of M items
+# failed', as scripts/check_floorplan.py prints them), and signoff/pending
+# lists every one of them under the key STEP-ITEM (check-routed-density).
+# Any other failed step fails CI, a crash or a step without that report
+# among them. A row STEP-ITEM whose item did not fail fails CI too.
 CI_STEPS := model signoff-quick bench xcheck synth floorplan place early layout-check check-floorplan scan-sim \
-            route gds check-routed equiv signoff-routed eco check-eco check-eco-faults \
-            feco-bench feco-xcheck feco-signoff-quick feco-synth feco-plan-check feco feco-equiv feco-check-routed \
-            feco-check feco-scan-sim
+            route gds check-routed equiv signoff-routed eco check-eco check-eco-faults eco-signoff-routed \
+            feco-bench feco-xcheck feco-check-resets feco-signoff-quick feco-synth feco-plan-check feco feco-equiv feco-check-routed \
+            feco-check feco-scan-sim feco-signoff-routed
 CI_NEEDS := floorplan:synth place:floorplan early:place layout-check:place check-floorplan:place scan-sim:place \
             route:place gds:route check-routed:route equiv:route signoff-routed:gds eco:route check-eco:eco \
-            check-eco-faults:route feco-plan-check:eco feco:eco feco-equiv:feco feco-check-routed:feco \
-            feco-check:feco feco-scan-sim:feco
+            check-eco-faults:route eco-signoff-routed:eco feco-plan-check:eco feco:eco feco-equiv:feco \
+            feco-check-routed:feco feco-check:feco feco-scan-sim:feco feco-signoff-routed:feco
 PENDING  := signoff/pending
+
+CI_ITEM_FAILED := ^[a-z_]+: failed ([a-z]+)$$
+CI_ITEMS_DONE  := ^[a-z_]+: FAIL, [0-9]+ of [0-9]+ items failed$$
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUIVALENCE_TOOL) signoff; do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
 	done
+	@[ -f $(PENDING) ] || { echo "ci: $(PENDING) is missing"; exit 1; }
+	@for step in $(CI_STEPS); do \
+	  if awk -v key="$$step" '$$1 == key { found = 1 } END { exit !found }' $(PENDING); then \
+	    echo "ci: $(PENDING) lists the step $$step by its name; a row names one failed item, as $$step-ITEM"; exit 1; \
+	  fi; \
+	done
 	@passed=0; failed=0; open=0; broken=" "; summary=""; \
 	for step in $(CI_STEPS); do \
 	  need=""; \
 	  for pair in $(CI_NEEDS); do [ "$${pair%%:*}" = "$$step" ] && need="$${pair#*:}"; done; \
+	  log=$(CI_DIR)/$$step.log; \
+	  rm -f $$log; \
 	  start=$$SECONDS; \
 	  if [ -n "$$need" ] && [[ "$$broken" == *" $$need "* ]]; then \
-	    status="FAIL (not run: $$need failed)"; \
-	  elif $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    status="pass"; \
+	    result=skipped; \
+	  elif $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
+	    result=pass; \
 	  else \
-	    status="FAIL"; tail -n 25 $(CI_DIR)/$$step.log; \
+	    result=fail; tail -n 25 $$log; \
 	  fi; \
 	  seconds=$$((SECONDS - start)); \
-	  reason=$$(awk -v key="$$step" '$$1 == key { $$1 = ""; sub(/^ +/, ""); print; exit }' $(PENDING) 2> /dev/null); \
-	  if [ "$$status" = "pass" ]; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    broken="$$broken$$step "; \
-	    if [ -n "$$reason" ]; then open=$$((open + 1)); status="open: $$reason"; else failed=$$((failed + 1)); fi; \
+	  items=" "; \
+	  if [ $$result = fail ] && grep -Eq '$(CI_ITEMS_DONE)' $$log; then \
+	    items=" $$(sed -nE 's/$(CI_ITEM_FAILED)/\1/p' $$log | sort -u | tr '\n' ' ')"; \
 	  fi; \
-	  line=$$(printf '%-16s %6d s  %s' $$step $$seconds "$$status"); \
+	  rows=" $$(awk -v step="$$step" 'index($$1, step "-") == 1 && substr($$1, length(step) + 2) ~ /^[a-z]+$$/ \
+	    { printf "%s ", substr($$1, length(step) + 2) }' $(PENDING))"; \
+	  unlisted=""; stale=""; \
+	  for item in $$items; do [[ "$$rows" == *" $$item "* ]] || unlisted="$$unlisted $$item"; done; \
+	  for item in $$rows; do [[ "$$items" == *" $$item "* ]] || stale="$$stale $$item"; done; \
+	  if [ $$result = skipped ]; then \
+	    status="FAIL (not run: $$need failed)"; \
+	  elif [ $$result = fail ] && [ "$$items" = " " ]; then \
+	    status="FAIL"; \
+	  elif [ -n "$$stale" ]; then \
+	    status="FAIL ($(PENDING) lists items that did not fail:$$stale)"; \
+	  elif [ $$result = pass ]; then \
+	    status="pass"; \
+	  elif [ -n "$$unlisted" ]; then \
+	    status="FAIL (items not in $(PENDING):$$unlisted)"; \
+	  else \
+	    status="open:$${items% }"; \
+	  fi; \
+	  case "$$status" in \
+	    pass) passed=$$((passed + 1));; \
+	    open:*) open=$$((open + 1));; \
+	    *) failed=$$((failed + 1));; \
+	  esac; \
+	  [ $$result = pass ] || broken="$$broken$$step "; \
+	  line=$$(printf '%-20s %6d s  %s' $$step $$seconds "$$status"); \
 	  echo "ci: $$line"; summary="$$summary$$line\n"; \
 	done; \
 	echo; echo "Steps and times (logs in $(CI_DIR)):"; printf '%b' "$$summary"; \
-	[ $$open -eq 0 ] || echo "$$open open, as listed in $(PENDING)"; \
+	[ $$open -eq 0 ] || echo "$$open open, each failed item listed in $(PENDING) as STEP-ITEM"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -465,12 +465,36 @@ def on_grid(value, pitch, offset=0.0):
 #  Checks
 # -----------------------------------------------------------------------------
 
+# Each item's word in the closing lines, which CI matches against the
+# pending keys of its steps (check-floorplan-density and the like)
+ITEMS = {
+    "macros":          "macros",
+    "floorplan kept":  "kept",
+    "utilization":     "utilization",
+    "keep-outs":       "keepouts",
+    "taps":            "taps",
+    "pin sides":       "pins",
+    "routing layers":  "layers",
+    "scan chains":     "chains",
+    "channel density": "density",
+}
+
+# Exit status 3 when items fail and 2 when the check could not run. A crash
+# of Python itself exits 1, which is neither.
+ITEMS_FAILED = 3
+NOT_RUN = 2
+
+
 class Report:
     def __init__(self, quiet=False):
+        self.judged = []
         self.failures = []
         self.quiet = quiet
 
     def item(self, name, passed, detail, problems=()):
+        if name not in ITEMS:
+            raise CheckError(f"item '{name}' has no word for CI")
+        self.judged.append(name)
         if not passed:
             self.failures.append(name)
         if self.quiet:
@@ -1156,21 +1180,31 @@ def main():
         check_layers(design, library, settings, report)
         check_scan(design, library, settings, chain_path, report)
 
+        # The channel boxes come from the macros at global placement
         early = Design(global_path, library)
-        early_boxes = check_macros(early, library, settings, Report(quiet=True))
+        early_report = Report(quiet=True)
+        early_boxes = check_macros(early, library, settings, early_report)
+        if early_report.failures:
+            raise CheckError(f"{global_path}: the macros break the settings, so the channel boxes are unknown")
         routed = (design, library, settings, boxes) if design.routed else None
         check_density(early, library, settings, early_boxes, report, routed)
+
+        missing = [name for name in ITEMS if name not in report.judged]
+        if missing:
+            raise CheckError(f"items not judged: {', '.join(missing)}")
     except CheckError as error:
-        print(f"FAIL  {error}")
-        return 1
-    except (OSError, ValueError, KeyError, IndexError) as error:
-        print(f"FAIL  check could not run: {type(error).__name__}: {error}")
-        return 1
+        print(f"check_floorplan: could not run: {error}")
+        return NOT_RUN
+    except Exception as error:
+        print(f"check_floorplan: could not run: {type(error).__name__}: {error}")
+        return NOT_RUN
 
     if report.failures:
-        print(f"check_floorplan: FAIL ({', '.join(report.failures)})")
-        return 1
-    print("check_floorplan: PASS")
+        for name in report.failures:
+            print(f"check_floorplan: failed {ITEMS[name]}")
+        print(f"check_floorplan: FAIL, {len(report.failures)} of {len(ITEMS)} items failed")
+        return ITEMS_FAILED
+    print(f"check_floorplan: PASS, {len(ITEMS)} items")
     return 0
 
 
