@@ -317,6 +317,48 @@ for {set round 0} {$round < $rounds} {incr round} {
     $inst setPlacementStatus PLACED
   }
 }
+# A new logic cell whose output net spans more than drive_span gets a
+# buffer of drive_master beside it, which drives the net. The new cells'
+# masters are synthesis' smallest, and where a cone's inputs lie at the
+# south pins and its register in the north channel, its cells string out
+# along the way: in run 96 a nor4bb_1 and an o2111ai_1 drove 0.16 and 0.12
+# pF over 500 um hops, 10 and 4 ns of slew, and hclk setup missed by 19 ns,
+# ends that the routed repair set apart as too far behind.
+set drive_span   [dbu 100.0]
+set drive_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set drive_added  {}
+foreach inst $new_insts {
+  if {[[$inst getMaster] isSequential] || [string match *conb* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [net_box $net {}]
+    if {$box eq {} || [lindex $box 4] < 2} {
+      continue
+    }
+    lassign $box x_min x_max y_min y_max
+    if {($x_max - $x_min) + ($y_max - $y_min) <= $drive_span} {
+      continue
+    }
+    set index [llength $drive_added]
+    set driven [odb::dbNet_create $block "feco_drive_net_$index"]
+    set buffer [odb::dbInst_create $block $drive_master "feco_drive_$index"]
+    $iterm disconnect
+    $iterm connect $driven
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend drive_added $buffer
+  }
+}
+set new_insts [concat $new_insts $drive_added]
+global_connect
+
 set targets [dict create]
 foreach inst $new_insts {
   if {[$inst getPlacementStatus] eq "NONE"} {
@@ -721,6 +763,7 @@ puts $report [format "%-34s %6d" "standard cells before" $base_cells]
 puts $report [format "%-34s %6d" "endpoints changed" [dict get $sizes endpoints_changed]]
 puts $report [format "%-34s %6d" "cells added" [llength $new_insts]]
 puts $report [format "%-34s %6d" "  of them registers" [llength [dict get $plan registers]]]
+puts $report [format "%-34s %6d" "  of them drive buffers" [llength $drive_added]]
 puts $report [format "%-34s %6d" "cells removed" [llength [dict get $plan remove cells]]]
 puts $report [format "%-34s %6d" "antenna diodes removed" [llength [dict get $plan remove diodes]]]
 puts $report [format "%-34s %6d" "cells moved" $moved]

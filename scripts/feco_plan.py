@@ -1126,6 +1126,7 @@ class Planner:
         self.locations = locations
         self.banned = banned
         self.hints = hints
+        self.module_centres = {}
         self.cells = {}
         self.registers = {}
         self.nets = []
@@ -1347,6 +1348,24 @@ class Planner:
             record["connections"][pin] = self.resolve(source, position)
         return self.memo[net]
 
+    # Median place of the database's cells in the module of a new register,
+    # or in the nearest enclosing module that has cells: its place in the
+    # first round of estimates, which had none for a new register, so that
+    # the cut points of its cone were chosen without a place
+    def module_centre(self, inst):
+        scope = inst
+        while "." in scope:
+            scope = scope.rsplit(".", 1)[0]
+            if scope not in self.module_centres:
+                points = [point for name, point in self.locations.items()
+                          if name.startswith(scope + ".") and name in self.old.insts]
+                self.module_centres[scope] = None if not points else (
+                    sorted(point[0] for point in points)[len(points) // 2],
+                    sorted(point[1] for point in points)[len(points) // 2])
+            if self.module_centres[scope] is not None:
+                return self.module_centres[scope]
+        return None
+
     def tie(self, value, near):
         key = ("tie", value)
         if key not in self.memo:
@@ -1362,7 +1381,7 @@ class Planner:
         new = self.new
         cell = new.cell(inst)
         master = scan_twin(new.master(inst), self.old.cells)
-        position = self.hints.get(inst)
+        position = self.hints.get(inst) or self.module_centre(inst)
         record = {"name": inst, "master": master, "source_master": new.master(inst), "connections": {},
                   "clock": None, "clock_nets": [], "near": position}
         self.registers[inst] = record
