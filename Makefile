@@ -643,7 +643,7 @@ signoff: $(FINAL_GDS) handoff
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	( $(call level_signoff,fsync_eco) ) || failed="$$failed signoff-eco";) \
-	$(if $(filter fsync_feco,$(SIGNOFF_LEVELS)),for check in feco-src feco-bench feco-xcheck feco feco-plan-check \
+	$(if $(filter fsync_feco,$(SIGNOFF_LEVELS)),for check in feco-src feco-bench feco-xcheck feco-check-resets feco feco-plan-check \
 	    feco-equiv feco-check-routed feco-check feco-scan-sim feco-handoff; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -114,6 +114,35 @@ Known misses
   strengthens them, and the frozen level meets its clock slew limit with
   them (140.7 ps against 150 ps).
 
+Known defects
+-------------
+
+The defects below were found after the release, in the RTL of version 1,
+which both levels build. They are mended in version 2 (level fsync_feco)
+and stay in release 1.0 and 1.0.1 as released.
+
+1. **STATUS.PASS at the start of a sweep.** A status copy taken in the
+   first two clk cycles of a sweep shows STATE = SWEEP with the pass of the
+   previous sweep, where the Trondheim-FSYNC interface, section 6.2, gives
+   PASS_FIRST.
+2. **Decisions split by a reset of the other domain.** Registers of one
+   reset domain take decisions through logic from flops that the other
+   reset clears at any point of a cycle. The project's reset crossing
+   check (make feco-check-resets, on version 2) fails on version 1's RTL
+   for these:
+
+   * hresetn falling as a command arrives can reach some of control's
+     registers and not others, and leave the engine in CAPTURE or LOAD
+     waiting for a unit that was never started;
+   * rst_n falling just before the edge that ends D1 of a write can split
+     the slave's verdict into a one-cycle ERROR response, or an OKAY whose
+     register is not written;
+   * a reset that clears an event link's acknowledge before its request
+     can raise a false arrival and set an IRQ_STATUS bit that software had
+     cleared.
+
+   None of these can be seen in a simulation without delays.
+
 Changes at the chip between the levels
 --------------------------------------
 

@@ -1634,7 +1634,7 @@ delays.
 ---------------------------
 
 The registers that version 2 adds are listed below, as the synthesized
-version 2 netlist holds them. They are 26 flops, 3 on clk and 23 on hclk.
+version 2 netlist holds them. They are 31 flops, 4 on clk and 27 on hclk.
 
 ======================================== ====== ====== ================================================
 Register                                 Clock  Flops  Content
@@ -1642,12 +1642,15 @@ Register                                 Clock  Flops  Content
 u_control.event_unlock_loss              clk    1      Cause of the UNLOCK event, beside event_unlock
 u_regs.u_unlock_link.cause_pending       clk    1      Cause, loaded with the event pulse
 u_regs.u_unlock_link.cause_held          clk    1      Cause, held from the launch of the request
+u_regs.u_unlock_link.g_idle.idle         clk    1      Request and acknowledge both low, for the launch
 u_regs.unlock_arrival                    hclk   1      UNLOCK arrival, for IRQ_STATUS.UNLOCK and COUNT
 u_regs.losses_count[15:0]                hclk   16     COUNT
 u_regs.losses_deferred                   hclk   1      Loss deferred by a LOSSES write
 u_regs.data_write_losses                 hclk   1      LOSSES write select
 u_regs.read_select[13]                   hclk   1      LOSSES read select
 u_regs.write_data[15:13]                 hclk   3      Write-data capture, bits 15 to 13
+u_regs.busy_seen                         hclk   1      CMD_BUSY for the write verdict
+u_regs.u_*_link.seen                     hclk   3      Acknowledge copy that resets to 1, one per link
 ======================================== ====== ====== ================================================
 
 The write-data capture bits 15 to 13 are in the RTL of both versions, but
@@ -1660,18 +1663,19 @@ The three capture flops are new endpoints of the ahb_* input budget, and
 the repair adds the hold delay that their minimum input delay of 0 ns
 needs.
 
-Every new flop is a scan flop. Chain 7, the only hclk chain, takes the 23
-hclk flops and grows from 332 to 355 flops. The 3 clk flops go to the
+Every new flop is a scan flop. Chain 7, the only hclk chain, takes the 27
+hclk flops and grows from 332 to 359 flops. The 4 clk flops go to the
 shortest clk chains. Chains 2 and 5 hold 2,429 flops and the others 2,430,
-so chains 2 and 5 take one each, and the third goes to the clk chain where
-it adds least wire. The clk chains then hold 2,430 or 2,431 flops, within
-one flop of each other. Each new flop is inserted between the two
+so chains 2 and 5 take one each, and the other two go to the clk chains
+where they add least wire. The clk chains then hold 2,430 or 2,431 flops,
+within one flop of each other. Each new flop is inserted between the two
 neighbours of its chain where it adds least wire, and never at a chain's
 tail, whose flop drives scan_out.
 
-The new logic comes to the 26 flops and about 120 gates for the
+The new logic comes to the 31 flops and about 130 gates for the
 incrementer, the preset multiplexer, the deferred add, the address decode,
-the read multiplexer and the cause enables. With the port buffers of the
+the read multiplexer, the cause enables, the launch of the UNLOCK link,
+the write verdict and the STATUS.PASS multiplexer. With the port buffers of the
 three new nets, the buffers and resizes of the repair and the scan
 splices, the change should come to a few hundred cells.
 

@@ -28,3 +28,19 @@ fsync_eco,setup_slack_ns,0.088201
 fsync_eco,synth_cells,64005
 fsync_eco,timed_endpoints,96727
 fsync_eco,wire_length_um,6.46909e+06
+fsync_feco,bench_pass_cycles,1024
+fsync_feco,cell_area_um2,1.17873e+06
+fsync_feco,core_area_um2,6.67323e+06
+fsync_feco,die_area_um2,6.87399e+06
+fsync_feco,excepted_endpoints,734
+fsync_feco,exceptions,18
+fsync_feco,feco_changed_cells_pct,0.306628
+fsync_feco,feco_moved_cells_pct,0.809416
+fsync_feco,hold_slack_ns,0.072309
+fsync_feco,max_delays_ns,30
+fsync_feco,period_ns,10
+fsync_feco,power_mw,286.044
+fsync_feco,setup_slack_ns,-0.023514
+fsync_feco,synth_cells,64385
+fsync_feco,timed_endpoints,96887
+fsync_feco,wire_length_um,6.53057e+06
