@@ -543,6 +543,106 @@ The table lists the runs that decided something, failed ones included.
      - n/a
      - n/a
      - 0
+   * - 95
+     - 5b02e86
+     - make feco with the first mends (command_arrival register); 352 cells added, 292 removed (r17)
+     - -9.945 / -78.054 (flow, final)
+     - 0.343 / 0.107
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+   * - 96
+     - b909511
+     - make feco with the arrival flop reset with control; 198 added, 38 removed (r17)
+     - -21.595 / -85.577 (flow, final)
+     - 0.353 / 0.109
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+   * - 97
+     - 21717ff
+     - make feco with drive buffers on the new cells' long nets; own checks pass but the listed density (r17)
+     - -0.473 / -1.124 (flow, final)
+     - 0.392 / 0.115
+     - n/a
+     - 0
+     - 64.3 %
+     - 97,029
+     - 0
+   * - 98
+     - trial
+     - run 97 with a 60 um span, register outputs buffered, cut points by nearest load; stopped after the edit (r17)
+     - -15.689 (edit)
+     - n/a
+     - n/a
+     - 1,747
+     - n/a
+     - n/a
+     - n/a
+   * - 99
+     - 21717ff
+     - sign-off's routed checks on run 97: setup met; recovery, slew, load, port buffers and clock slew fail (r17)
+     - -0.024 recovery (sign-off)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - 100
+     - trial
+     - run 97 with port buffers and at most three new registers on a clock leaf; sign-off setup -1.705, clock slew 227.7 ps (r17)
+     - -2.230 / -3.508 (flow, final)
+     - 0.392 / 0.109
+     - n/a
+     - 0
+     - 64.3 %
+     - n/a
+     - 0
+   * - 101
+     - trial
+     - run 100 with the new registers' outputs buffered; stopped after the edit (r17)
+     - -9.429 (edit)
+     - n/a
+     - n/a
+     - 2,105
+     - n/a
+     - n/a
+     - n/a
+   * - 102
+     - 21717ff
+     - sign-off of fsync_feco on run 97, every check but rtl and mutants, --record: 24 passed; open slack, clocks, electrical, goals (r17)
+     - -0.024 recovery; setup met (sign-off)
+     - n/a / 0.072 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+   * - 103
+     - 21717ff
+     - mutants of fsync_feco on run 97: 25 of 30, 18 of 20 control; failed, row added after (r17)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 104
+     - 21717ff
+     - rtl check of fsync_feco on run 97: pass (r17)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Utilization follows the specification's definition (cells and taps over the
 core outside the macros and their halos; fill left out after routing). Run 4
@@ -586,5 +686,9 @@ The records below give the report lines, the cause and the decision.
  r15_clocks.txt             Clock summary of the layouts of runs 85 and 86 (make clock-summary at commit 601fab3)
  r16_feco.rst               Functional ECO: scan outputs, placement, read data, repair rounds (runs 87 to 94)
  r16_reports.txt            Excerpts of make feco and the own checks of fsync_feco on run 93
- signoff.csv                Figures of the whole sign-off runs on run 74 (fsync) and run 75 (fsync_eco), written by the sign-off command
+ r17_feco.rst               Version 2 mends laid out, drive buffers, sign-off of fsync_feco (runs 95 to 104)
+ r17_feco.png               Picture of run 97
+ r17_signoff.txt            Excerpts of the sign-off parts of fsync_feco on run 97 (runs 102 to 104)
+ r17_ci_gates.txt           CI gate of the floorplan check on a moved pin and a cut DEF
+ signoff.csv                Figures of the sign-off runs with --record, written by the sign-off command
 =========================  ===================================================
